@@ -1,0 +1,660 @@
+Ebro-XPE interface
+==================
+
+Ebro-XPE folds the beats of two page-write streams into eight banks of parity
+rows, sends finished parity pages to the NAND channels, parks idle parity
+pages in DRAM and follows every open word line until its pages may leave the
+write buffer. This chapter gives every port and register, the formats on them
+and the outcome wherever two requests can meet on one address or resource. A
+testbench can be written from it alone.
+
+All ports are synchronous to the clock named in their table and sampled on
+its rising edge. A transfer on a valid/ready pair happens at an edge where
+both are high. Every output valid is driven from a register, and no ready
+output depends combinationally on the matching valid input.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``
+     - in
+     - 1
+     - 1.0 GHz engine clock
+   * - ``cfg_clk``
+     - in
+     - 1
+     - 500 MHz, divided from the source of ``core_clk``, rising edges aligned
+       with every second ``core_clk`` edge
+   * - ``nand_clk``
+     - in
+     - 1
+     - 400 MHz, asynchronous to the others
+   * - ``scan_clk``
+     - in
+     - 1
+     - 100 MHz shift clock, used when ``test_mode`` is 1
+   * - ``core_rst_n``
+     - in
+     - 1
+     - reset of the ``core_clk`` domain, active low, asynchronous at the pin
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - reset of the ``cfg_clk`` domain, active low, asynchronous at the pin
+   * - ``nand_rst_n``
+     - in
+     - 1
+     - reset of the ``nand_clk`` domain, active low, asynchronous at the pin
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 selects ``scan_clk`` for every register and macro; 0 in functional use
+   * - ``scan_en``
+     - in
+     - 1
+     - 1 shifts the scan chains and holds every SRAM and register file
+       disabled; 0 in functional use
+   * - ``scan_in``
+     - in
+     - 16
+     - serial inputs of the 16 scan chains
+   * - ``scan_out``
+     - out
+     - 16
+     - serial outputs of the 16 scan chains
+
+Each reset pin is sampled by two registers of its own clock. A domain enters
+reset on the second of its rising edges after the pin falls and leaves it on
+the second edge after the pin rises, all of its registers on the same edge.
+The shortest reset pulse is three cycles of the domain's clock, with the
+clock running. While a domain is in reset, every ready and valid output that
+belongs to it is 0.
+
+Host and relocation write streams
+---------------------------------
+
+Both ports are AXI4-Stream slaves on ``core_clk`` with the same signals,
+``host_`` for host writes and ``reloc_`` for relocation writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``host_tvalid``
+     - in
+     - 1
+     - beat valid
+   * - ``host_tready``
+     - out
+     - 1
+     - beat accepted when both are 1
+   * - ``host_tdata``
+     - in
+     - 128
+     - page data
+   * - ``host_tuser``
+     - in
+     - 24
+     - beat tag, below
+
+.. list-table:: Beat tag (``tuser``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 9:0
+     - offset
+     - beat within the 16 KiB page, 0 to 1,023
+   * - 21:10
+     - stripe
+     - stripe number
+   * - 22
+     - last_page
+     - the beat belongs to the last page of the stripe
+   * - 23
+     - first_page
+     - the beat belongs to the first page of the stripe
+
+The parity page of a stripe is the XOR of all of its pages. Its beat at
+offset *k* is kept in bank *k* mod 8, row {slot, *k* div 8}, where the slot
+(0 or 1) is the one that holds the stripe. A first-page beat writes its row;
+any other beat is folded into it by XOR. A page may have its beats in any
+order, and pages of one stripe may overlap in time, but every beat of a
+stripe's first page must be sent before any other beat of that stripe with the
+same offset. The last page may be sent only after every other page of the
+stripe has been sent in full.
+
+``tready`` is 0 while the core domain is in reset, while the port is
+disabled in ``CONTROL``, while the port's reorder queue cannot take a beat,
+and for one cycle after a refused beat, while its status record is queued.
+
+Stripes and slots
+~~~~~~~~~~~~~~~~~
+
+The two slots hold the parity pages of two stripes. Each stripe in a slot is
+bound to the port that opened it. A beat is handled by its stripe's state:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stripe of the beat
+     - Outcome
+   * - in a slot, bound to this port, open
+     - the beat waits in the reorder queue until its bank is free and then
+       folds into the row
+   * - in a slot, bound to the other port, or complete, or in egress
+     - the beat is accepted and discarded, and a ``STRIPE_ERROR`` status
+       record reports it; the parity store is unchanged
+   * - in no slot, first-page beat
+     - a slot is found for the stripe (below), then the beat proceeds
+   * - in no slot, any other beat
+     - the stripe is taken as parked: a slot is found, the page is refilled
+       from DRAM over the fill stream, then the beat proceeds
+
+A slot is found for a new stripe of port *p* as follows. A free slot is taken
+at once. Otherwise, if port *p* holds an open slot, that stripe is parked:
+once none of its beats is queued or in the bank pipelines, its page is sent
+out over the spill stream, and the slot is free when the last spill beat has
+been accepted. Otherwise the request waits until a slot that is in egress is
+free. A slot in egress is free only after the last beat of its page has been
+accepted at the ``egress_`` port and that has been seen in the core domain,
+so that a reset of the NAND side can always send the page again from its
+first beat.
+
+A stripe is complete when all 1,024 beats of its last page have landed in the
+parity store, not when they are accepted. Its page is then sent to egress.
+
+Ordering
+~~~~~~~~
+
+Within one port, beats can land out of order: the reorder queue issues its
+oldest beat whose bank is free, whose stripe has an open slot, and behind
+which no older queued beat has the same stripe and offset. Beats of one
+stripe and offset therefore land in the order in which they were accepted.
+When both ports offer a beat for the same bank in one cycle, the port that
+lost the last such conflict wins. The outcome of two beats for one row is
+their XOR, in any order, so the order between the two ports is free.
+
+A beat that wins its bank at cycle *t* reads its row at *t+1* and writes it at
+*t+2*. The bank then takes another beat from cycle *t+2*, or from *t+1* when
+that beat is for the same row; the second beat is then folded into the
+result of the first without a read. Without contention a beat accepted at
+cycle 0 is written into the parity store at cycle 4.
+
+The flush unit reads rows for egress and spill, and writes rows for fill, only
+in cycles in which no port beat uses the bank, so it never delays a port.
+
+Throughput
+~~~~~~~~~~
+
+With sequential offsets on both ports and no bank conflict between them,
+each port takes one beat per cycle and a 16 KiB page takes 1,024 cycles. A
+port that opens a new stripe waits until a slot is free, which takes the
+egress of the old page (1,024 beats at 400 MHz, about 2,600 core cycles)
+when no slot is free.
+
+Spill and fill streams
+----------------------
+
+``spill_`` is an AXI4-Stream master and ``fill_`` a request channel and an
+AXI4-Stream slave, all on ``core_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``spill_tvalid``
+     - out
+     - 1
+     - parked parity beat valid
+   * - ``spill_tready``
+     - in
+     - 1
+     - beat taken
+   * - ``spill_tdata``
+     - out
+     - 128
+     - parity beat
+   * - ``spill_tuser``
+     - out
+     - 22
+     - offset in bits 9:0, stripe in bits 21:10
+   * - ``spill_tlast``
+     - out
+     - 1
+     - last beat of the page (offset 1,023)
+   * - ``fill_req_valid``
+     - out
+     - 1
+     - request for a parked page
+   * - ``fill_req_ready``
+     - in
+     - 1
+     - request taken
+   * - ``fill_req_stripe``
+     - out
+     - 12
+     - stripe whose page is wanted
+   * - ``fill_tvalid``
+     - in
+     - 1
+     - refill beat valid
+   * - ``fill_tready``
+     - out
+     - 1
+     - beat taken
+   * - ``fill_tdata``
+     - in
+     - 128
+     - parity beat
+   * - ``fill_tlast``
+     - in
+     - 1
+     - last beat of the page
+
+A spilled page leaves in offset order 0 to 1,023. A refill must return the
+page in the same order, 1,024 beats with ``fill_tlast`` on the last; the
+engine counts the offsets itself and ignores ``fill_tlast`` but for a check
+that reports ``FILL_ERROR`` when it is on the wrong beat. DRAM that was never
+given a stripe may return anything, and that becomes the stripe's parity.
+``fill_tready`` is 1 only while a refill is in progress.
+
+Release notices
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``release_valid``
+     - out
+     - 1
+     - notice valid
+   * - ``release_ready``
+     - in
+     - 1
+     - notice taken
+   * - ``release_die``
+     - out
+     - 5
+     - die of the released word line
+   * - ``release_line``
+     - out
+     - 12
+     - word line
+   * - ``release_group``
+     - out
+     - 5
+     - parity group of the line
+
+A notice tells the buffer manager that the four pages of the word line may
+leave the write buffer. Notices leave in the order in which the scoreboard
+makes them.
+
+Read-return pass-through
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``readret_in_data``
+     - in
+     - 256
+     - host read data, south edge
+   * - ``readret_in_side``
+     - in
+     - 16
+     - sideband, south edge
+   * - ``readret_out_data``
+     - out
+     - 256
+     - the same data, north edge
+   * - ``readret_out_side``
+     - out
+     - 16
+     - the same sideband, north edge
+
+Each value appears on the outputs exactly two ``core_clk`` cycles after it
+was presented at the inputs. ``readret_out_side`` is 0 while the core domain
+is in reset and for two cycles after; the data bits are not reset.
+
+Scheduler command and status
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``sched_cmd_valid``
+     - in
+     - 1
+     - command valid
+   * - ``sched_cmd_ready``
+     - out
+     - 1
+     - command taken
+   * - ``sched_cmd_data``
+     - in
+     - 64
+     - command, below
+   * - ``sched_status_valid``
+     - out
+     - 1
+     - status record valid
+   * - ``sched_status_ready``
+     - in
+     - 1
+     - record taken
+   * - ``sched_status_data``
+     - out
+     - 64
+     - status record, below
+
+.. list-table:: Command
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - opcode: 1 ``FOGGY``, 2 ``FINE_PASS``, 3 ``FINE_FAIL``, 4 ``RESOLVE``,
+       5 ``GROUP_CLOSE``; any other value is an error
+   * - 59:55
+     - die
+   * - 54:43
+     - word line
+   * - 42:38
+     - parity group (``FOGGY``, ``GROUP_CLOSE``)
+   * - 37
+     - ``FOGGY``: the line is the last of its block; ``RESOLVE``: 1 releases
+       the held line, 0 drops it
+   * - 36:0
+     - reserved, ignored
+
+Every command gives exactly one ``CMD_DONE`` record, in command order.
+``sched_cmd_ready`` does not depend on the number of free scoreboard entries,
+so a command that frees an entry is never held up by a full scoreboard.
+
+The scoreboard has ``WORD_LINES`` entries (64 in this build; the ``ID``
+register gives the figure). After a core reset the scheduler holds one
+credit for each entry. A ``FOGGY`` command takes one, and every record's
+credit field gives back the entries that its command freed. A ``FOGGY``
+without a credit is refused.
+
+Each die programs its lines in the order foggy(*n*\ +1), fine(*n*),
+foggy(*n*\ +2), fine(*n*\ +1). A line has an entry from its ``FOGGY`` to its
+own ``FINE_PASS``. At that point its release waits for the fine verify of the
+line above it and is held in that line's entry, with its group, unless it is
+the last line of its block.
+
+.. list-table:: Scoreboard commands
+   :header-rows: 1
+
+   * - Command
+     - Outcome
+   * - ``FOGGY`` d, n, g, last
+     - an entry is allocated for line n of die d in group g; group g is
+       opened if free and its count of uncleared lines rises by one.
+       Refused (no change) if the line already has an entry, if no entry is
+       free, or if g is closed.
+   * - ``FINE_PASS`` d, n
+     - if line n's entry holds line n-1, n-1 is released (notice) and its
+       group's count falls. If line n is the last of its block it is
+       released at once and its group's count falls; otherwise its release
+       and group move into the entry of line n+1. Line n's entry is freed.
+       Refused (no change) if line n has no entry, or if it is not last and
+       line n+1 has no entry.
+   * - ``FINE_FAIL`` d, n
+     - line n is not released, its pages stay in the buffer, and its group's
+       count falls. If line n's entry holds line n-1, the entry is kept as a
+       held entry for n-1 and the record says so (code ``HELD``); the
+       scheduler must then decide with ``RESOLVE``. Otherwise the entry is
+       freed. Refused if line n has no entry.
+   * - ``RESOLVE`` d, n, release
+     - the held entry kept by ``FINE_FAIL`` of line n is freed; with release
+       set, line n-1 is released; either way the count of n-1's group falls.
+       Refused if there is no such held entry.
+   * - ``GROUP_CLOSE`` g
+     - group g takes no more lines and is freed as soon as its count is zero
+       (at once if it is zero). Refused if g is free or already closed.
+
+A group whose count reaches zero while it is closed is freed, and the record
+of the command that freed it names it. One command can free two groups
+(``FINE_PASS`` of a last line that also releases its lower neighbor).
+
+Commands are taken at most one a cycle and act in order. A command is taken
+only while the status queue and the release queue both have room for its
+results, so it never waits inside the engine.
+
+.. list-table:: Status record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:60
+     - kind: 1 ``CMD_DONE``, 2 ``STRIPE_ERROR``, 3 ``PARITY_READY``,
+       4 ``PARITY_SENT``, 5 ``FLUSH_RESTART``, 6 ``FILL_ERROR``
+   * - 59:56
+     - code (``CMD_DONE``): 0 ``OK``, 1 ``HELD``, 8 ``BAD_OPCODE``,
+       9 ``NO_ENTRY``, 10 ``FULL``, 11 ``BAD_GROUP``, 12 ``DUPLICATE``,
+       13 ``NO_UPPER``; (``STRIPE_ERROR``): 1 other port, 2 stripe closed
+   * - 55:54
+     - credits returned (``CMD_DONE``)
+   * - 53:49
+     - die (``CMD_DONE``)
+   * - 48:37
+     - word line (``CMD_DONE``)
+   * - 36:32
+     - group: of the command's line, or of line n-1 with code ``HELD``
+   * - 31
+     - first freed group valid (``CMD_DONE``)
+   * - 30:26
+     - first freed group
+   * - 25
+     - second freed group valid
+   * - 24:20
+     - second freed group
+   * - 31:20
+     - stripe (every other kind)
+   * - 19
+     - port: 0 host, 1 relocation (``STRIPE_ERROR``)
+   * - 9:0
+     - offset (``STRIPE_ERROR``)
+
+Unused fields are 0. ``PARITY_READY`` is sent when a complete stripe starts
+egress, and ``PARITY_SENT`` when its last beat has been accepted at the
+egress port. ``FLUSH_RESTART`` means that a NAND-side reset cut the page
+short; the page is sent again from offset 0 and is followed by a new
+``PARITY_READY``. When several records are ready in one cycle they are queued
+in the order ``CMD_DONE``, ``STRIPE_ERROR`` (host, then relocation),
+``FILL_ERROR``, then the flush unit's kinds.
+
+Parity egress
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``egress_tvalid``
+     - out
+     - 1
+     - parity beat valid, ``nand_clk``
+   * - ``egress_tready``
+     - in
+     - 1
+     - beat taken
+   * - ``egress_tdata``
+     - out
+     - 128
+     - parity beat
+   * - ``egress_tlast``
+     - out
+     - 1
+     - last beat of the page (offset 1,023)
+
+A page leaves in offset order, one beat per ``nand_clk`` cycle at most, with
+no gap that the engine adds once the first beats have crossed the FIFO.
+
+Configuration registers
+-----------------------
+
+``csr_`` is an AXI4-Lite slave on ``cfg_clk`` with a 12-bit address and
+32-bit data. ``csr_awready``, ``csr_wready`` and ``csr_arready`` are 0 while
+either the configuration or the core domain is in reset. A write takes its
+address and data together and answers one cycle later; a read answers one
+cycle after its address. Writes to read-only or unused addresses, and reads
+of unused addresses, answer ``OKAY`` and have no effect (reads return 0).
+``csr_wstrb`` is ignored: every write is a full word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+   * - ``csr_awvalid``, ``csr_awready``
+     - in, out
+     - 1, 1
+   * - ``csr_awaddr``
+     - in
+     - 12
+   * - ``csr_wvalid``, ``csr_wready``
+     - in, out
+     - 1, 1
+   * - ``csr_wdata``
+     - in
+     - 32
+   * - ``csr_wstrb``
+     - in
+     - 4
+   * - ``csr_bvalid``, ``csr_bready``
+     - out, in
+     - 1, 1
+   * - ``csr_bresp``
+     - out
+     - 2
+   * - ``csr_arvalid``, ``csr_arready``
+     - in, out
+     - 1, 1
+   * - ``csr_araddr``
+     - in
+     - 12
+   * - ``csr_rvalid``, ``csr_rready``
+     - out, in
+     - 1, 1
+   * - ``csr_rdata``
+     - out
+     - 32
+   * - ``csr_rresp``
+     - out
+     - 2
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5845_0040
+     - 31:16 0x5845, 15:8 version 0, 7:0 ``WORD_LINES``
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000_0003
+     - 0 host port enabled, 1 relocation port enabled
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - 0
+     - 0 clear the error counters; every write is one command, and a write
+       of 0 is counted but does nothing
+   * - 0x00C
+     - ``COMMANDS``
+     - RO
+     - 0
+     - 15:0 commands carried out by the core since its reset
+   * - 0x010
+     - ``STRIPE_ERRORS``
+     - RO
+     - 0
+     - 15:0 beats refused since the last clear or core reset
+   * - 0x014
+     - ``PAGES_SENT``
+     - RO
+     - 0
+     - 15:0 parity pages sent to egress since the core reset
+   * - 0x018
+     - ``PAGES_PARKED``
+     - RO
+     - 0
+     - 15:0 pages spilled, 31:16 pages refilled, since the core reset
+   * - 0x01C
+     - ``STATUS``
+     - RO
+     - 0
+     - 1:0 slot 0 state, 3:2 slot 1 state (0 free, 1 open, 2 busy moving,
+       3 egress), 4 slot 0 port, 5 slot 1 port, 14:8 free scoreboard
+       entries
+
+Counters wrap at 16 bits. ``COMMANDS``, ``STRIPE_ERRORS``, ``PAGES_SENT``
+and ``PAGES_PARKED`` are kept in the core domain and read through the
+synchronous 2:1 crossing, so each event counts exactly once however close
+together events fall. A ``COMMAND`` write is carried out once by the core
+within three ``core_clk`` cycles of its write response.
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Its own domain
+     - The other domains
+   * - ``core_rst_n``
+     - queues, slots, scoreboard, counters and status are cleared; parity
+       in the SRAMs is lost; ports take and offer nothing
+     - the NAND side of the egress FIFO is cleared with it and
+       ``egress_tvalid`` falls; a pending ``COMMAND`` is dropped; CSR
+       transfers wait until the core is out of reset
+   * - ``cfg_rst_n``
+     - ``CONTROL`` returns to 0x3; the CSR port takes nothing
+     - a ``COMMAND`` not yet carried out is dropped; traffic goes on
+   * - ``nand_rst_n``
+     - ``egress_tvalid`` is 0
+     - the core side of the egress FIFO is cleared; a page in egress is
+       reported with ``FLUSH_RESTART`` and sent again from offset 0 once
+       both sides are out of reset; host, relocation, scheduler and spill
+       traffic go on

@@ -1,0 +1,8 @@
+module xpe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+endmodule
