@@ -1,0 +1,225 @@
+Ebro-XPE specification
+======================
+
+Ebro-XPE is the parity engine of the controller's QLC write path. Page data
+arrive on two 128-bit AXI4-Stream ports, one for host writes and one for
+relocation writes, and every beat is folded by XOR into the parity page of
+its stripe. The parity pages live in eight single-port SRAM banks of 256 x
+128 bits. Finished parity leaves through an asynchronous FIFO to the NAND
+channels, and idle parity pages are parked in DRAM and refilled over a 128-bit
+spill/fill stream. A dependency scoreboard follows every open word line
+through foggy program, fine verify and the fine verify of its upper neighbor,
+tells the write-buffer manager when the line's four pages may leave the
+buffer, and frees a parity group once all of its lines have cleared.
+
+The block is one flat level, ``ebro_xpe``, on ASAP7 at a 1.0 GHz core clock,
+with full scan and clock gating. The ports and registers are specified in the
+interface chapter, the units and their pipeline in the microarchitecture
+chapter.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Derivation
+   * - Parity store
+     - 32 KiB in 8 banks of 256 x 128 bits
+     - two slots of one 16 KiB page (1,024 beats of 16 bytes)
+   * - Bank of a beat
+     - offset bits 2:0
+     - sequential offsets visit every bank once in eight beats
+   * - Row of a beat
+     - {slot, offset bits 9:3}
+     - 128 rows a slot in each bank
+   * - Reorder queue
+     - 8 entries a port
+     - covers the four-cycle beat pipeline and one bank conflict
+   * - Scoreboard
+     - ``WORD_LINES`` = 64 entries, 32 groups
+     - two entries a die for 32 dies in foggy-fine order
+   * - Egress FIFO
+     - 64 x 128 bits
+     - two 64 x 64 two-clock register files side by side
+   * - Status and release queues
+     - 8 records each
+     - absorb a burst of commands while the scheduler or buffer manager
+       stalls
+
+``WORD_LINES`` sets how many dies can be active at once (half its value). The
+accepted range is 32 to 80, and the value is chosen after trial synthesis to
+come nearest 50,000 placed cells.
+
+Data flow
+---------
+
+A beat is taken into its port register, checked against the open-stripe
+table and written into the port's reorder queue. The queue offers its oldest
+beat that may issue, and the bank arbiter steers it into the steering
+register of its bank. The bank reads the row, folds the beat in and writes the
+row back two cycles after the grant. Without contention a beat lands four
+cycles after it was accepted, within the seven that the requirements allow.
+
+With sequential offsets each port reaches a given bank once every eight
+cycles, so two ports at full rate use four of every eight cycles of each
+bank. The flush unit takes the other cycles for egress and spill reads and
+for fill writes, and never takes a cycle from a port.
+
+A stripe is written through one port only, and its pages arrive in order. A
+first-page beat writes its row without reading it. When the last page of a
+stripe has landed, the flush unit reads the page out in offset order into the
+egress FIFO. A slot is reused only when its page has left completely: for
+egress, when the last beat has been accepted at the egress port and that has
+been seen in the core domain; for a park, when the last spill beat has been
+taken. A stripe change therefore costs the port the egress time of the old
+page (1,024 beats at 400 MHz, about 2,600 core cycles) when no slot is free.
+
+The scoreboard holds two entries for each active die. An entry is allocated
+at a line's foggy program and freed at its own fine verify, and the line's
+release is then held in the entry of the line above it, with its group. A
+line that fails fine verify is taken out of its group's count and keeps its
+pages in the buffer. If it held the release of the line below, its entry is
+kept for that line until the scheduler decides with ``RESOLVE``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+     - Relation
+   * - ``core_clk``
+     - 1.0 ns
+     - engine, SRAMs, FIFO write side, pass-through
+     - reference
+   * - ``cfg_clk``
+     - 2.0 ns
+     - AXI4-Lite slave and ``CONTROL``
+     - synchronous 2:1 with ``core_clk``, rising edges aligned; timed
+       without synchronizers
+   * - ``nand_clk``
+     - 2.5 ns
+     - FIFO read side and egress port
+     - asynchronous; Gray pointers through two-register synchronizers
+   * - ``scan_clk``
+     - 10 ns
+     - every register and macro in shift
+     - selected by ``test_mode`` in place of the other three
+
+Setup uncertainty is 3% of each period (30, 60, 75 and 300 ps) and hold
+uncertainty 8 ps. The constraints derate cells and nets by 5% early and late,
+and the macros, which have typical views only, by 10%. Paths between
+``core_clk`` and ``cfg_clk`` carry another 20 ps of inter-clock uncertainty,
+the phase error between the two clock pins that the integration notes allow.
+
+Signals between ``cfg_clk`` and ``core_clk`` are levels or toggles. A command
+write flips a toggle that the core samples at the cfg phase, and core events
+are counted in the core domain and read as levels.
+
+Each domain has its own reset pin, sampled by two registers of that domain,
+so the domain enters and leaves reset on one edge. Every reset in the logic is
+synchronous. The egress FIFO's core side is reset by ``core_rst_n`` or by a
+synchronized copy of the NAND side's reset, and the NAND side likewise, so
+both pointers restart together. What a reset of each domain alone does is
+tabled in the interface chapter.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk``, ``cfg_clk``, ``nand_clk``
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk`` at every register and macro clock pin
+
+Every register is a scan register (SDFH, whose only output is QN, so chains
+invert). There are 16 chains: 14 in the ``core_clk`` domain, balanced within
+2%, one holding the whole ``cfg_clk`` domain and one the whole ``nand_clk``
+domain, so no chain crosses between clock roots and none needs a lockup
+latch. Chains are stitched by location after global placement and end on no
+synchronizer's first stage. The clock gates take ``scan_en`` on their test
+enable, and the SRAM and register-file enables are held off while ``scan_en``
+is high.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle with its long edges north and south, sized for
+54% starting utilization: the synthesized standard-cell area with scan
+registers plus the macro area (11,704 um2), over the core area.
+
+The eight parity SRAMs stand in one row across the middle of the core, in
+four face-to-face pairs. The even bank is mirrored (pins east) and the odd
+bank is not (pins west), and a channel of at least 15 um between them holds
+both banks' pipelines. Pairs abut back to back with only a halo, covered by a
+placement blockage. The north band holds the ingress registers and reorder
+queues under the ``host_`` and ``reloc_`` pins, the arbiter and steering
+registers at the centre of the bank row, the spill/fill path, and read-return
+stage 2 under the ``readret_out_`` pins. The south band holds the scoreboard
+under the scheduler pins, the flush unit and both FIFO macros under the
+``egress_`` pins, and read-return stage 1 over the ``readret_in_`` pins. The
+west column holds the clock ports and muxes, the reset synchronizers and the
+CSR block under the ``csr_`` pins.
+
+The ``readret_in_`` and ``readret_out_`` bits take the same x positions on
+both edges, in the same order, so the 272 wires run straight north over the
+eastern macro pairs on M5 and M7. Pins on the north and south edges are on
+M5 and M7, pins on the west edge on M4 and M6. Signals use M1 to M7, and M8
+and M9 carry the top's power grid.
+
+Clock tree and skew schedule
+----------------------------
+
+Every clock enters on the west edge. The ``core_clk`` root, after its clock
+mux, sits in the west column at mid-height and feeds trunks along the north
+and south bands, with drops into each bank channel. The SRAM clock pins are
+taken off the tree builder's macro tree, hung on the register tree and given
+their scheduled latency by placed delay cells on their own leaf nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target at SS
+     - Value
+   * - ``core_clk`` insertion delay, every sink
+     - at most 350 ps
+   * - skew among unscheduled ``core_clk`` sinks
+     - at most 80 ps
+   * - each deliberate offset from the unscheduled mean
+     - at most 120 ps, landing within 15 ps of plan
+   * - ``cfg_clk`` mean latency
+     - that of ``core_clk``
+
+The first candidates for offsets are the eight SRAM clock pins, early by a
+planned amount: an early SRAM clock removes most of the hold buffering on the
+138 input pins of each SRAM (50 ps of hold each) and gives the SRAM output
+paths to the flush unit more time, at the cost of setup time on the steering
+bus. An early pin is tapped from a tree node at least 30 ps earlier than its
+planned latency and padded with delay cells to land. The schedule is fixed
+from placed timing and tabled here with each pin's justifying path once the
+clock tree is built.
+
+Power grid
+----------
+
+M1 rails run under every row, straps on M2 to M7 follow the power-grid
+chapter, and M8 and M9 straps continue the top's grid. The SRAMs' M4 power
+pins are reached by M5 straps over each macro. The power-grid chapter derives
+the strap widths and pitches from the 3% drop limit with the macro power
+counted as sign-off counts it.
