@@ -70,12 +70,15 @@ Clocks, resets and test
      - 16
      - serial outputs of the 16 scan chains
 
-Each reset pin is sampled by two registers of its own clock. A domain enters
-reset on the second of its rising edges after the pin falls and leaves it on
-the second edge after the pin rises, all of its registers on the same edge.
-The shortest reset pulse is three cycles of the domain's clock, with the
-clock running. While a domain is in reset, every ready and valid output that
-belongs to it is 0.
+Each reset pin is sampled by two registers of its own clock, whose output
+is the domain's reset. The reset rises at the second rising edge after the
+pin falls, and every register of the domain is cleared at the next edge, all
+on the same edge. From that edge until the reset has fallen again (the
+second edge after the pin rises), every ready and valid output of the domain
+is 0, and the domain takes nothing. A transfer that completes at the edge at
+which the registers clear is lost with the rest of the domain's state. The
+shortest reset pulse is three cycles of the domain's clock, with the clock
+running.
 
 Host and relocation write streams
 ---------------------------------
@@ -394,7 +397,15 @@ Scheduler command and status
    * - 36:0
      - reserved, ignored
 
-Every command gives exactly one ``CMD_DONE`` record, in command order.
+Every command gives exactly one ``CMD_DONE`` record, in command order. The
+record echoes the command's die and line (0 for ``GROUP_CLOSE``). Its group
+field is the command's group for ``FOGGY`` and ``GROUP_CLOSE``, the group of
+the matched line for ``FINE_PASS``, ``FINE_FAIL`` and ``RESOLVE`` (0 when
+nothing matched), and the lower line's group with code ``HELD``. Freed groups
+fill the first field first, the lower line's group ahead of the line's own,
+and an unused field is 0. A refused command returns no credit, so the
+scheduler keeps the credit of a refused ``FOGGY``. ``FOGGY`` refusals are
+checked in the order ``DUPLICATE``, ``BAD_GROUP``, ``FULL``.
 ``sched_cmd_ready`` does not depend on the number of free scoreboard entries,
 so a command that frees an entry is never held up by a full scoreboard.
 
@@ -440,6 +451,11 @@ the last line of its block.
    * - ``GROUP_CLOSE`` g
      - group g takes no more lines and is freed as soon as its count is zero
        (at once if it is zero). Refused if g is free or already closed.
+
+The scheduler must not send ``FOGGY`` for a line that already has an entry
+or a held entry, nor a second ``FINE_PASS`` or ``FINE_FAIL`` for a line; the
+engine refuses a ``FOGGY`` for a line with an entry (``DUPLICATE``) but does
+not check the other cases, whose outcome is undefined.
 
 A group whose count reaches zero while it is closed is freed, and the record
 of the command that freed it names it. One command can free two groups
@@ -531,7 +547,10 @@ either the configuration or the core domain is in reset. A write takes its
 address and data together and answers one cycle later; a read answers one
 cycle after its address. Writes to read-only or unused addresses, and reads
 of unused addresses, answer ``OKAY`` and have no effect (reads return 0).
-``csr_wstrb`` is ignored: every write is a full word.
+``csr_wstrb`` and address bits 1:0 are ignored: every access is a full
+word. The port sees a core reset one ``cfg_clk`` edge late, so a ``COMMAND``
+write that completes within two core cycles of the core entering reset is
+answered ``OKAY`` and dropped with the rest of the core's state.
 
 .. list-table::
    :header-rows: 1
