@@ -103,11 +103,14 @@ Each entry holds data, offset, stripe and both page flags, with one clock
 gate for each entry's data, opened by the write into that entry. An entry may
 issue when all of these hold:
 
-- its stripe equals the stripe of a slot in ``SLOT_OPEN`` that is bound to
-  this port;
+- its stripe equals the stripe of a slot in ``SLOT_OPEN`` or ``SLOT_DRAIN``
+  that is bound to this port (a draining slot must still take the beats
+  that were queued before the drain began);
 - its bank (offset bits 2:0) is not busy, or is busy with the same row
   (``bank_busy_row`` equals {slot, offset bits 9:3});
-- no older valid entry has the same stripe and offset.
+- no older valid entry has the same stripe and offset. Such an entry has the
+  same slot, bank and row and so is eligible in the same cycles, and the
+  oldest-first pick keeps this rule without a term of its own.
 
 The oldest such entry is offered as the candidate, with its bank, row and
 slot, and leaves the queue in the cycle in which ``cand_grant`` is high. The

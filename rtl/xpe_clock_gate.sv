@@ -4,4 +4,12 @@ module xpe_clock_gate (
   input  logic scan_en,
   output logic gclk
 );
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (scan_en),
+    .GCLK(gclk)
+  );
+
 endmodule

@@ -36,4 +36,263 @@ module xpe_reorder_queue
   output logic slot_req_first,
   output logic [SLOTS-1:0] slot_queued
 );
+
+  localparam int DEPTH = QUEUE_DEPTH;
+  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+
+  // age bit of the pair (low, high), set when entry low is the older one
+  function automatic int pair_index(int low, int high);
+    return high * (high - 1) / 2 + low;
+  endfunction
+
+  logic [DEPTH-1:0] valid;
+  logic [DEPTH-1:0][DATA_BITS-1:0] entry_data;
+  logic [DEPTH-1:0][OFFSET_BITS-1:0] entry_offset;
+  logic [DEPTH-1:0][STRIPE_BITS-1:0] entry_stripe;
+  logic [DEPTH-1:0] entry_first;
+  logic [DEPTH-1:0] entry_last;
+  logic [DEPTH-1:0][BANKS-1:0] entry_bank;
+  logic [PAIRS-1:0] age;
+
+  // free entry for the write
+  logic [DEPTH-1:0] free_first;
+  logic [DEPTH-1:0] write;
+
+  always_comb begin
+    free_first = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (!valid[entry]) begin
+        free_first = '0;
+        free_first[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign write = free_first & {DEPTH{enq_valid}};
+
+  // entry registers
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic gclk;
+    logic [DATA_BITS-1:0] data;
+    logic [OFFSET_BITS-1:0] offset;
+    logic [STRIPE_BITS-1:0] stripe;
+    logic first;
+    logic last;
+    logic [BANKS-1:0] bank;
+
+    xpe_clock_gate u_gate (
+      .clk    (clk),
+      .enable (write[entry]),
+      .scan_en(scan_en),
+      .gclk   (gclk)
+    );
+
+    always_ff @(posedge gclk) begin
+      data <= enq_data;
+      offset <= enq_offset;
+      stripe <= enq_stripe;
+      first <= enq_first;
+      last <= enq_last;
+      bank <= BANKS'(1) << enq_offset[2:0];
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_offset[entry] = offset;
+    assign entry_stripe[entry] = stripe;
+    assign entry_first[entry] = first;
+    assign entry_last[entry] = last;
+    assign entry_bank[entry] = bank;
+  end
+
+  // age order
+  // entries stay where they were written and their order is one bit a pair,
+  // so a grant only clears a valid flag and moves no data. Bits of a free
+  // entry are stale and are masked by its valid flag wherever they are used.
+  always_ff @(posedge clk) begin
+    for (int high = 1; high < DEPTH; high++) begin
+      for (int low = 0; low < high; low++) begin
+        if (write[low] | write[high]) begin
+          age[pair_index(low, high)] <= write[high];
+        end
+      end
+    end
+  end
+
+  logic [DEPTH-1:0][DEPTH-1:0] older;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int other = 0; other < DEPTH; other++) begin
+        if (other < entry) begin
+          older[entry][other] = age[pair_index(other, entry)];
+        end else if (other > entry) begin
+          older[entry][other] = ~age[pair_index(entry, other)];
+        end else begin
+          older[entry][other] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // slot of each entry
+  logic [DEPTH-1:0][SLOTS-1:0] slot_hit;
+  logic [DEPTH-1:0][SLOTS-1:0] slot_open;
+  logic [DEPTH-1:0] entry_open;
+  logic [DEPTH-1:0] entry_slot;
+  logic [DEPTH-1:0] unslotted;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        slot_hit[entry][slot] = (slot_state[slot] != SLOT_FREE) & (slot_stripe[slot] == entry_stripe[entry]);
+        slot_open[entry][slot] = slot_hit[entry][slot] & ((slot_state[slot] == SLOT_OPEN) | (slot_state[slot] == SLOT_DRAIN)) & (slot_port[slot] == PORT);
+      end
+      entry_open[entry] = |slot_open[entry];
+      entry_slot[entry] = slot_open[entry][1];
+      unslotted[entry] = valid[entry] & ~|slot_hit[entry];
+    end
+  end
+
+  // busy bank
+  logic [DEPTH-1:0] busy_valid;
+  logic [DEPTH-1:0][ROW_BITS-1:0] busy_row;
+  logic [DEPTH-1:0] bank_blocked;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      busy_valid[entry] = |(entry_bank[entry] & bank_busy);
+      busy_row[entry] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        busy_row[entry] = busy_row[entry] | (bank_busy_row[bank] & {ROW_BITS{entry_bank[entry][bank]}});
+      end
+      bank_blocked[entry] = busy_valid[entry] & (busy_row[entry] != {entry_slot[entry], entry_offset[entry][9:3]});
+    end
+  end
+
+  // oldest eligible entry
+  // entries of one stripe and offset share their slot, bank and row, so
+  // they are eligible together and the age order alone issues them in the
+  // order of arrival. No separate blocking term is kept for them.
+  logic [DEPTH-1:0] eligible;
+  logic [DEPTH-1:0] pick;
+
+  assign eligible = valid & entry_open & ~bank_blocked;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      pick[entry] = eligible[entry] & ~|(eligible & older[entry]);
+    end
+  end
+
+  // candidate
+  always_comb begin
+    cand_valid = |eligible;
+    cand_bank = '0;
+    cand_row = '0;
+    cand_slot = 1'b0;
+    cand_data = '0;
+    cand_first = 1'b0;
+    cand_last = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      cand_bank = cand_bank | (entry_offset[entry][2:0] & {3{pick[entry]}});
+      cand_row = cand_row | ({entry_slot[entry], entry_offset[entry][9:3]} & {ROW_BITS{pick[entry]}});
+      cand_slot = cand_slot | (entry_slot[entry] & pick[entry]);
+      cand_data = cand_data | (entry_data[entry] & {DATA_BITS{pick[entry]}});
+      cand_first = cand_first | (entry_first[entry] & pick[entry]);
+      cand_last = cand_last | (entry_last[entry] & pick[entry]);
+    end
+  end
+
+  // valid flags and free count
+  logic [DEPTH-1:0] leave;
+
+  assign leave = pick & {DEPTH{cand_grant}};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= '0;
+    end else begin
+      valid <= (valid & ~leave) | write;
+    end
+  end
+
+  // the grant arrives last, so it only selects between two sums
+  logic [3:0] free_kept;
+  logic [3:0] free_returned;
+
+  assign free_kept = free_count - {3'd0, enq_valid};
+  assign free_returned = free_kept + 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_count <= 4'(DEPTH);
+    end else begin
+      free_count <= cand_grant ? free_returned : free_kept;
+    end
+  end
+
+  // slot request for the oldest entry without a slot
+  logic [DEPTH-1:0] request_pick;
+  logic [STRIPE_BITS-1:0] request_stripe;
+  logic request_first;
+
+  always_comb begin
+    request_stripe = '0;
+    request_first = 1'b0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      request_pick[entry] = unslotted[entry] & ~|(unslotted & older[entry]);
+      request_stripe = request_stripe | (entry_stripe[entry] & {STRIPE_BITS{request_pick[entry]}});
+      request_first = request_first | (entry_first[entry] & request_pick[entry]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_req_valid <= 1'b0;
+    end else begin
+      slot_req_valid <= |unslotted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_req_stripe <= request_stripe;
+    slot_req_first <= request_first;
+  end
+
+  // queued beats of each slot
+  // the flags count the beat being written, so they are never late for it.
+  // They fall one cycle after the last beat leaves, while that beat is
+  // already in its steering register.
+  logic [SLOTS-1:0] queued_next;
+
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      queued_next[slot] = enq_valid & (slot_state[slot] != SLOT_FREE) & (slot_stripe[slot] == enq_stripe);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        queued_next[slot] = queued_next[slot] | (valid[entry] & slot_hit[entry][slot]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_queued <= '0;
+    end else begin
+      slot_queued <= queued_next;
+    end
+  end
+
+  // invariants
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!enq_valid || !(&valid));
+      assert (!cand_grant || cand_valid);
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        for (int other = 0; other < DEPTH; other++) begin
+          assert (!(pick[entry] && valid[other] && older[entry][other] && (entry_stripe[other] == entry_stripe[entry]) && (entry_offset[other] == entry_offset[entry])));
+        end
+      end
+    end
+  end
+
 endmodule
