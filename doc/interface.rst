@@ -136,7 +136,12 @@ any other beat is folded into it by XOR. A page may have its beats in any
 order, and pages of one stripe may overlap in time, but every beat of a
 stripe's first page must be sent before any other beat of that stripe with the
 same offset. The last page may be sent only after every other page of the
-stripe has been sent in full.
+stripe has been sent in full, and a port must send the whole last page of a
+stripe before any beat of another stripe. Beats that both ports send for one
+stripe that is in no slot are taken by whichever port the stripe is bound to
+first; the other port's queued beats of that stripe are dropped without a
+record. A first-page beat for a parked stripe starts the stripe afresh, and
+its parked parity is not refilled.
 
 ``tready`` is 0 while the core domain is in reset, while the port is
 disabled in ``CONTROL``, while the port's reorder queue cannot take a beat,

@@ -116,7 +116,9 @@ The oldest such entry is offered as the candidate, with its bank, row and
 slot, and leaves the queue in the cycle in which ``cand_grant`` is high. The
 oldest entry whose stripe is in no slot asks the slot table for one
 (``slot_req_*``). ``slot_queued[s]`` is high while any entry belongs to the
-stripe of slot *s*. ``free_count`` is registered.
+stripe of slot *s*. ``free_count`` is registered. Both ports can queue beats
+of a new stripe before the slot table binds it to one of them. The losing
+port's beats could never issue, so the queue drops them, one a cycle.
 
 Bank arbiter and steering
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -169,13 +171,15 @@ beats (0 to 1,024).
    * - ``SLOT_OPEN``
      - takes beats of its port
      - ``SLOT_COMPLETE`` when the count reaches 1,024; ``SLOT_DRAIN`` when
-       its port asks for another stripe and no slot is free
+       its port asks for another stripe, no slot is free, none of its beats
+       is queued on its port, and the port has no other slot draining or
+       spilling
    * - ``SLOT_FILL``
      - fill job queued or running
      - ``SLOT_OPEN`` when the job is done
    * - ``SLOT_DRAIN``
-     - waits until no beat of the slot is queued or in a bank
-     - ``SLOT_SPILL``
+     - waits until no beat of the slot is in a bank or about to land
+     - ``SLOT_SPILL``, or ``SLOT_COMPLETE`` if the count reaches 1,024
    * - ``SLOT_SPILL``
      - spill job queued or running
      - ``SLOT_FREE`` when the job is done

@@ -4,4 +4,8 @@ module xpe_clock_mux (
   input  logic test_mode,
   output logic clk_out
 );
+
+  // plain mux, because test_mode does not change while the clocks run
+  assign clk_out = test_mode ? scan_clk : func_clk;
+
 endmodule

@@ -9,4 +9,17 @@ module xpe_regfile_64x64 (
   input  logic [5:0] raddr,
   output logic [63:0] rdata
 );
+
+  fakeregfile_64x64 u_macro (
+    .wclk     (wclk),
+    .wen_in   (we & ~scan_en),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (rclk),
+    .ren_in   (re & ~scan_en),
+    .raddr_in (raddr),
+    .rdata_out(rdata)
+  );
+
 endmodule

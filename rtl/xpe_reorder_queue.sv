@@ -203,6 +203,32 @@ module xpe_reorder_queue
     end
   end
 
+  // beats of a stripe that the other port won
+  // both ports can queue beats of one new stripe before it is bound. The
+  // losing port's beats could never issue and would block its queue, so they
+  // are dropped one a cycle.
+  logic [DEPTH-1:0] foreign;
+  logic [DEPTH-1:0] drop;
+  logic drop_any;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      foreign[entry] <= valid[entry] & |(slot_hit[entry] & (slot_port ^ {SLOTS{PORT}}));
+    end
+  end
+
+  always_comb begin
+    drop = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (foreign[entry] & valid[entry]) begin
+        drop = '0;
+        drop[entry] = 1'b1;
+      end
+    end
+  end
+
+  assign drop_any = |drop;
+
   // valid flags and free count
   logic [DEPTH-1:0] leave;
 
@@ -212,7 +238,7 @@ module xpe_reorder_queue
     if (rst) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~leave) | write;
+      valid <= (valid & ~leave & ~drop) | write;
     end
   end
 
@@ -220,7 +246,7 @@ module xpe_reorder_queue
   logic [3:0] free_kept;
   logic [3:0] free_returned;
 
-  assign free_kept = free_count - {3'd0, enq_valid};
+  assign free_kept = free_count - {3'd0, enq_valid} + {3'd0, drop_any};
   assign free_returned = free_kept + 4'd1;
 
   always_ff @(posedge clk) begin
