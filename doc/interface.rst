@@ -210,7 +210,9 @@ With sequential offsets on both ports and no bank conflict between them,
 each port takes one beat per cycle and a 16 KiB page takes 1,024 cycles. A
 port that opens a new stripe waits until a slot is free, which takes the
 egress of the old page (1,024 beats at 400 MHz, about 2,600 core cycles)
-when no slot is free.
+when no slot is free. The flush unit sends one page at a time, so when both
+ports change stripe together the second waits for two pages (about 5,200
+cycles; ``stripe_change_cycles`` in the workload run).
 
 Spill and fill streams
 ----------------------

@@ -103,9 +103,10 @@ Each entry holds data, offset, stripe and both page flags, with one clock
 gate for each entry's data, opened by the write into that entry. An entry may
 issue when all of these hold:
 
-- its stripe equals the stripe of a slot in ``SLOT_OPEN`` or ``SLOT_DRAIN``
-  that is bound to this port (a draining slot must still take the beats
-  that were queued before the drain began);
+- its stripe equals the stripe of a slot in ``SLOT_OPEN`` that is bound to
+  this port (a slot starts to drain only when none of its beats is queued,
+  and takes no beat while it drains, so no beat can land after its row has
+  been spilled);
 - its bank (offset bits 2:0) is not busy, or is busy with the same row
   (``bank_busy_row`` equals {slot, offset bits 9:3});
 - no older valid entry has the same stripe and offset. Such an entry has the

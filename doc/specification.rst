@@ -75,7 +75,9 @@ egress FIFO. A slot is reused only when its page has left completely: for
 egress, when the last beat has been accepted at the egress port and that has
 been seen in the core domain; for a park, when the last spill beat has been
 taken. A stripe change therefore costs the port the egress time of the old
-page (1,024 beats at 400 MHz, about 2,600 core cycles) when no slot is free.
+page (1,024 beats at 400 MHz, about 2,600 core cycles) when no slot is free,
+and up to two pages (about 5,200 cycles) when both ports change stripe at
+once, because the flush unit sends one page at a time.
 
 The scoreboard holds two entries for each active die. An entry is allocated
 at a line's foggy program and freed at its own fine verify, and the line's

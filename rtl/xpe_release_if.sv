@@ -93,7 +93,7 @@ module xpe_release_if
   assign space_ok = ~queue_valid[3'd4 - pending];
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) write_first |-> ~kept[DEPTH-1]);
-  assert property (@(posedge clk) disable iff (rst) write_second |-> ~kept[DEPTH-2]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_first |-> ~kept[DEPTH-1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_second |-> ~kept[DEPTH-2]);
 
 endmodule

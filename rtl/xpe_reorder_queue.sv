@@ -145,7 +145,7 @@ module xpe_reorder_queue
     for (int entry = 0; entry < DEPTH; entry++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         slot_hit[entry][slot] = (slot_state[slot] != SLOT_FREE) & (slot_stripe[slot] == entry_stripe[entry]);
-        slot_open[entry][slot] = slot_hit[entry][slot] & ((slot_state[slot] == SLOT_OPEN) | (slot_state[slot] == SLOT_DRAIN)) & (slot_port[slot] == PORT);
+        slot_open[entry][slot] = slot_hit[entry][slot] & (slot_state[slot] == SLOT_OPEN) & (slot_port[slot] == PORT);
       end
       entry_open[entry] = |slot_open[entry];
       entry_slot[entry] = slot_open[entry][1];

@@ -152,7 +152,7 @@ module xpe_sched_if
   end
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) write_first |-> ~kept[DEPTH-1]);
-  assert property (@(posedge clk) disable iff (rst) write_second |-> ~kept[DEPTH-2]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_first |-> ~kept[DEPTH-1]);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) write_second |-> ~kept[DEPTH-2]);
 
 endmodule

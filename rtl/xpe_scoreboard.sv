@@ -368,8 +368,8 @@ module xpe_scoreboard
   assign rel_group[1] = own_group_q;
 
   // invariants
-  assert property (@(posedge clk) disable iff (rst) $onehot0(line_hit & ~entry_held));
-  assert property (@(posedge clk) disable iff (rst) $onehot0(upper_hit));
-  assert property (@(posedge clk) disable iff (rst) free_entries == 7'($countones(entry_free)));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(line_hit & ~entry_held));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(upper_hit));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) free_entries == 7'($countones(entry_free)));
 
 endmodule
