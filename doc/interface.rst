@@ -136,8 +136,8 @@ any other beat is folded into it by XOR. A page may have its beats in any
 order, and pages of one stripe may overlap in time, but every beat of a
 stripe's first page must be sent before any other beat of that stripe with the
 same offset. The last page may be sent only after every other page of the
-stripe has been sent in full, and a port must send the whole last page of a
-stripe before any beat of another stripe. Beats that both ports send for one
+stripe has been sent in full, and a port must send the whole first page and
+the whole last page of a stripe before any beat of another stripe. Beats that both ports send for one
 stripe that is in no slot are taken by whichever port the stripe is bound to
 first; the other port's queued beats of that stripe are dropped without a
 record. A first-page beat for a parked stripe starts the stripe afresh, and
@@ -459,7 +459,10 @@ the last line of its block.
      - group g takes no more lines and is freed as soon as its count is zero
        (at once if it is zero). Refused if g is free or already closed.
 
-The scheduler must not send ``FOGGY`` for a line that already has an entry
+The scheduler must keep at least one group open or free while any die still
+has a ``FOGGY`` to send, because a die's next fine verify waits for the
+foggy program of the line above. The scheduler must not send ``FOGGY`` for a
+line that already has an entry
 or a held entry, nor a second ``FINE_PASS`` or ``FINE_FAIL`` for a line; the
 engine refuses a ``FOGGY`` for a line with an entry (``DUPLICATE``) but does
 not check the other cases, whose outcome is undefined.
