@@ -1,9 +1,10 @@
 include = "signoff/ebro_xpe.limits.toml"
 design = "design.json"
+related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/synth/ebro_xpe.v"
-def = "build/flow/final/ebro_xpe.def"
+def = "build/flow/place/ebro_xpe.def"
 gds = "build/flow/final/ebro_xpe.gds"
 
 [[mode]]
@@ -38,3 +39,31 @@ scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "nand_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous outside the block and enter through two-register synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_nand_reset_sync.stage2"]
+reason = "each side of the egress FIFO is also reset by the other side's reset, brought over by a two-register synchronizer"
+
+# ports that switch get the buffer manager's and scheduler's typical driver and load
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan ports in shift, 20% of the scan clock period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp", "sched_status_data[10]", "sched_status_data[11]", "sched_status_data[12]", "sched_status_data[13]", "sched_status_data[14]", "sched_status_data[15]", "sched_status_data[16]", "sched_status_data[17]", "sched_status_data[18]"]
+reason = "every AXI4-Lite access answers OKAY, and status record bits 18:10 are reserved and always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata", "csr_wstrb", "sched_cmd_data"]
+reason = "registers are whole words, only bits 1:0 of a write are defined, and command bits 36:0 are reserved"

@@ -1,0 +1,21 @@
+SIGNOFF ?= signoff
+JOBS ?= 8
+CONFIG := signoff/ebro_xpe.toml
+
+include tools/tools.mk
+include flow/flow.mk
+include model/murphi/model.mk
+
+.PHONY: ci bench mutants early check-floorplan signoff
+
+# what CI runs on every landing
+ci: bench ci-flow equivalence early check-floorplan
+
+bench:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+
+early: build/flow/place/ebro_xpe.def
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/flow/place/ebro_xpe.def --out build/signoff/early
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS)

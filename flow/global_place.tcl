@@ -1,0 +1,12 @@
+set stage_input build/flow/scan/ebro_xpe.odb
+source flow/open_stage.tcl
+read_sdc constraints/func.sdc
+
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+file mkdir build/flow/global
+write_db build/flow/global/ebro_xpe.odb
+write_def build/flow/global/ebro_xpe.def
+write_verilog build/flow/global/ebro_xpe.v

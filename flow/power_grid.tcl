@@ -1,0 +1,43 @@
+set stage_input build/flow/pins/ebro_xpe.odb
+source flow/open_stage.tcl
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# rails on M1 and M2 under every row, a fine mesh on M5 and M6, M7 between them and the top, and M8 and M9 at
+# the pitch of the controller's grid. The M9 straps are the block's supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the default vias between M6 and M7 put their cuts 34 nm apart, under the 45 nm that V6 spacing needs, and
+# the default cuts between M8 and M9 break the wire rules of the GDS. Both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# macro pins to the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 1.08
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+file mkdir build/flow/grid
+write_db build/flow/grid/ebro_xpe.odb
+write_def build/flow/grid/ebro_xpe.def
