@@ -19,3 +19,7 @@ early: build/flow/place/ebro_xpe.def
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+
+# small picture for the README
+runs/place_small.png: runs/place.png
+	convert $< -resize 480x -colors 64 $@
