@@ -661,7 +661,10 @@ Counters wrap at 16 bits. ``COMMANDS``, ``STRIPE_ERRORS``, ``PAGES_SENT``
 and ``PAGES_PARKED`` are kept in the core domain and read through the
 synchronous 2:1 crossing, so each event counts exactly once however close
 together events fall. A ``COMMAND`` write is carried out once by the core
-within three ``core_clk`` cycles of its write response.
+within three ``core_clk`` cycles of its write response. A clear that meets a
+refused beat in the same core cycle clears the old count and keeps the new
+event, so ``STRIPE_ERRORS`` reads 1 (or 2 when both ports refuse a beat in
+that cycle).
 
 Resets of one domain alone
 --------------------------
