@@ -131,7 +131,12 @@ steering register (valid, row, data, page flags, slot) at the next edge;
 ``steer_valid`` falls at the edge after unless a new grant reloads it. The
 steering registers' data bits are behind one clock gate each bank. The path
 from the busy flags through the queues' picks and the grant back to the
-steering registers is the busy-bank loop, and it closes in one cycle.
+steering registers is the busy-bank loop, and it closes in one cycle. To keep
+the row compare out of that loop, each queue entry holds a registered
+blocked flag, computed one cycle ahead from the banks being loaded
+(``bank_load``), the port that loads each (``bank_from_reloc``) and both
+candidates' rows. An entry whose stripe is not yet open has no slot bit to
+compare and is taken as another row for that cycle.
 
 Parity bank
 ~~~~~~~~~~~

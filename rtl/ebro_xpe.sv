@@ -190,6 +190,8 @@ module ebro_xpe
   logic [1:0] slot_req_first;
   logic [1:0][SLOTS-1:0] slot_queued;
 
+  logic [BANKS-1:0] bank_load;
+  logic [BANKS-1:0] bank_from_reloc;
   logic [BANKS-1:0] steer_valid;
   logic [BANKS-1:0][ROW_BITS-1:0] steer_row;
   logic [BANKS-1:0][DATA_BITS-1:0] steer_data;
@@ -240,8 +242,9 @@ module ebro_xpe
       .slot_state     (slot_state),
       .slot_stripe    (slot_stripe),
       .slot_port      (slot_port),
-      .bank_busy      (steer_valid),
-      .bank_busy_row  (steer_row),
+      .bank_load      (bank_load),
+      .bank_from_reloc(bank_from_reloc),
+      .load_row       (cand_row),
       .cand_valid     (cand_valid[port]),
       .cand_bank      (cand_bank[port]),
       .cand_row       (cand_row[port]),
@@ -270,6 +273,8 @@ module ebro_xpe
     .cand_first (cand_first),
     .cand_last  (cand_last),
     .cand_grant (cand_grant),
+    .bank_load  (bank_load),
+    .bank_from_reloc(bank_from_reloc),
     .steer_valid(steer_valid),
     .steer_row  (steer_row),
     .steer_data (steer_data),

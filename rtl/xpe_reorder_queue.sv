@@ -19,8 +19,9 @@ module xpe_reorder_queue
   input  logic [SLOTS-1:0][STRIPE_BITS-1:0] slot_stripe,
   input  logic [SLOTS-1:0] slot_port,
 
-  input  logic [BANKS-1:0] bank_busy,
-  input  logic [BANKS-1:0][ROW_BITS-1:0] bank_busy_row,
+  input  logic [BANKS-1:0] bank_load,
+  input  logic [BANKS-1:0] bank_from_reloc,
+  input  logic [1:0][ROW_BITS-1:0] load_row,
 
   output logic cand_valid,
   output logic [2:0] cand_bank,
@@ -154,18 +155,46 @@ module xpe_reorder_queue
   end
 
   // busy bank
-  logic [DEPTH-1:0] busy_valid;
-  logic [DEPTH-1:0][ROW_BITS-1:0] busy_row;
+  // a bank is busy for a beat of another row in the cycle after its steering
+  // register loads. The row compare is made one cycle early, against the rows
+  // being loaded, so that only a registered flag sits in the busy-bank loop.
+  // An entry that is not open yet has no slot bit to compare and is taken as
+  // another row.
+  logic [SLOTS-1:0] enq_open;
+  logic enq_slot;
+  logic [BANKS-1:0] enq_bank;
+  logic [DEPTH-1:0] blocked_next;
+  logic enq_blocked;
   logic [DEPTH-1:0] bank_blocked;
 
   always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      enq_open[slot] = (slot_state[slot] == SLOT_OPEN) & (slot_port[slot] == PORT) & (slot_stripe[slot] == enq_stripe);
+    end
+    enq_slot = enq_open[1];
+    enq_bank = BANKS'(1) << enq_offset[2:0];
+    enq_blocked = |(enq_bank & bank_load);
+    if (|(enq_bank & bank_from_reloc)) begin
+      enq_blocked = enq_blocked & ~(|enq_open & (load_row[1] == {enq_slot, enq_offset[9:3]}));
+    end else begin
+      enq_blocked = enq_blocked & ~(|enq_open & (load_row[0] == {enq_slot, enq_offset[9:3]}));
+    end
+  end
+
+  always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
-      busy_valid[entry] = |(entry_bank[entry] & bank_busy);
-      busy_row[entry] = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        busy_row[entry] = busy_row[entry] | (bank_busy_row[bank] & {ROW_BITS{entry_bank[entry][bank]}});
+      blocked_next[entry] = |(entry_bank[entry] & bank_load);
+      if (|(entry_bank[entry] & bank_from_reloc)) begin
+        blocked_next[entry] = blocked_next[entry] & ~(entry_open[entry] & (load_row[1] == {entry_slot[entry], entry_offset[entry][9:3]}));
+      end else begin
+        blocked_next[entry] = blocked_next[entry] & ~(entry_open[entry] & (load_row[0] == {entry_slot[entry], entry_offset[entry][9:3]}));
       end
-      bank_blocked[entry] = busy_valid[entry] & (busy_row[entry] != {entry_slot[entry], entry_offset[entry][9:3]});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      bank_blocked[entry] <= write[entry] ? enq_blocked : blocked_next[entry];
     end
   end
 

@@ -13,6 +13,8 @@ module xpe_steer
   input  logic [1:0] cand_first,
   input  logic [1:0] cand_last,
   output logic [1:0] cand_grant,
+  output logic [BANKS-1:0] bank_load,
+  output logic [BANKS-1:0] bank_from_reloc,
 
   output logic [BANKS-1:0] steer_valid,
   output logic [BANKS-1:0][ROW_BITS-1:0] steer_row,
@@ -54,6 +56,8 @@ module xpe_steer
 
   assign load = wanted[0] | wanted[1];
   assign from_reloc = wanted[1] & ~(wanted[0] & {BANKS{~favor}});
+  assign bank_load = load;
+  assign bank_from_reloc = from_reloc;
 
   always_ff @(posedge clk) begin
     if (rst) begin
