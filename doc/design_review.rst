@@ -52,7 +52,7 @@ the verification chapter).
      - Each reset pin is sampled by two registers of its domain, so the
        whole domain enters and leaves reset on one edge. Ports take and offer
        nothing in reset. The shortest pulse is three cycles.
-     - ``test=reset_core``, ``test=reset_cfg``, ``test=reset_nand``;
+     - ``test=core_reset``, ``test=cfg_reset``, ``test=nand_reset``;
        netlist runs of the bench
    * - 5
      - A NAND-side reset alone restarts the read pointer at 0 while the
@@ -62,7 +62,7 @@ the verification chapter).
      - Each FIFO side is reset by its own reset or a synchronized copy of the
        other's. The flush unit waits until both are out of reset and sends
        the page again from offset 0, with ``FLUSH_RESTART``.
-     - ``test=reset_nand``, ``test=reset_core``
+     - ``test=nand_reset``, ``test=core_reset``
    * - 6
      - A one-cycle strobe across the 2:1 cfg/core crossing acts twice, or is
        missed in the odd core cycle.
@@ -109,7 +109,7 @@ the verification chapter).
      - serious
      - The 2% rule applies to the 14 core_clk chains. The cfg_clk and
        nand_clk chains hold their whole domains.
-     - floorplan and scan check in CI; shift simulation (later)
+     - floorplan and scan check in CI; scan shift check through every chain
    * - 12
      - The grid must carry the macros' Liberty power plus the added 3 mW and
        1 mW.
@@ -129,7 +129,7 @@ the verification chapter).
      - A slot in egress is freed only after the last beat of its page has
        been accepted at the egress port and that has been seen in the core
        domain. The stripe-change cost includes that wait.
-     - ``test=reset_nand`` with a following stripe waiting for the slot
+     - ``test=nand_reset`` with a following stripe waiting for the slot
    * - 15
      - A fine-verify failure of line n+1 deletes the held release of line n,
        so line n and both groups stay open for good.
@@ -144,7 +144,7 @@ the verification chapter).
      - serious
      - A beat issues only when its stripe has an open slot, and never ahead
        of an older queued beat with the same stripe and offset.
-     - bank pipeline model; ``test=conflict``
+     - bank pipeline model; ``test=banks``
    * - 17
      - The held-release flag does not say which group the held line belongs
        to, so the wrong group's count falls.

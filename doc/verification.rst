@@ -11,6 +11,10 @@ by plusargs (``+test=NAME``, and ``+seed=N`` for the random runs) and ends
 with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still
 busy after a fixed number of cycles and prints where it stopped.
 
+Two short checks stand beside the bench. The scan shift check sends a
+pattern through every chain of the placed netlist, and the four-state reset
+check shows that no control output is unknown once reset has acted.
+
 Testbench
 ---------
 
@@ -42,17 +46,23 @@ Testbench
      - drives a new random value every cycle
      - output data two cycles later, sideband reset behaviour
    * - ``csr_``
-     - AXI4-Lite master on ``cfg_clk``
+     - AXI4-Lite master on ``cfg_clk``, random address and data while the
+       matching valid is low
      - register values and responses
+   * - ``scan_clk``, ``test_mode``
+     - held at 0, except in the last phase of ``readret``
+     - the design on ``scan_clk`` alone
 
 The reference model holds the parity page of every stripe that has beats
 (a first-page beat writes its row, any other beat folds into it by XOR) and a
 scoreboard model that carries out each command in order and gives its
 expected ``CMD_DONE`` record, the mask of the fields it checks and its
 release notices. A beat is folded into the model when the port accepts it,
-unless the run sent it to be refused. Random data and choices come from a
-xorshift generator in the package, one for each process, so that every
-simulator produces the same stimulus and the same log.
+unless the run sent it to be refused. When DRAM is asked for a stripe that it
+never held, the bench returns random parity and folds it into the model page
+of that stripe. Random data and choices come from a xorshift generator in the
+package, one for each process, so that every simulator produces the same
+stimulus and the same log.
 
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
@@ -61,8 +71,9 @@ Clocks and resets
 every rising ``core_clk`` edge, which gives twice the period with rising edges
 aligned to every second ``core_clk`` edge. ``nand_clk`` has 2.5 times the
 period and starts 0.37 periods late, so its edges never meet those of
-``core_clk``. ``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are
-held at 0.
+``core_clk``. ``scan_clk`` has ten times the period (10 ns) and runs only in
+the scan clock phase, while the three functional clocks are stopped.
+``scan_en`` and ``scan_in`` are held at 0.
 
 All three resets are held for the first 18 core cycles. No output is judged
 until 12 cycles into that reset, so a netlist that starts from a random state
@@ -94,7 +105,8 @@ Runs
 ----
 
 Interface sections are those of the Ebro-XPE interface chapter. Review
-findings are numbered as in the design review table.
+findings are numbered as in the design review table. Model findings are the
+cases of the protocol models chapter (Findings), named by their trace.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +136,15 @@ findings are numbered as in the design review table.
        conflict phase.
      - Ordering, Host and relocation write streams
      - 8
+   * - ``banks``, contested stripe
+     - With both slots free, both ports send two first-page beats of one new
+       stripe in the same cycles (the host offsets 0 and 1, the relocation
+       port offsets 2 and 3). ``STATUS`` must then show exactly one open
+       slot, whose port is taken as the winner. Only the winner's beats fold
+       into the model, no status record may arrive for the loser's beats,
+       and the winner completes the stripe.
+     - Host and relocation write streams, Stripes and slots
+     - 8
    * - ``stripes``
      - Both ports refuse a beat for the stripe open on the other port in one
        cycle (code 1). The relocation stripe completes behind queued beats,
@@ -131,9 +152,38 @@ findings are numbered as in the design review table.
        slots open, a new host stripe parks the open one, and returning to it
        parks the new one and refills the old one with ``fill_tlast`` also on
        beat 300 (one ``FILL_ERROR``). Expects 2 spills, 2 refills, 4 pages
-       sent and 3 stripe errors in the counters.
+       sent and 3 stripe errors in the counters. Then the parking phases
+       below, and the counters once more against everything seen.
      - Stripes and slots, Spill and fill streams
      - 8
+   * - ``stripes``, swapped slots
+     - The relocation port opens its stripe first, so each port refuses the
+       other's stripe from the other slot. The refusals come while a
+       ``GROUP_CLOSE`` of a free group is taken every cycle, first with
+       ``sched_status_ready`` always high and then high 30% of the time, so
+       that refusal records and ``CMD_DONE`` records reach a nearly full
+       status queue in one cycle. The host then refuses a beat of its own
+       stripe in egress (code 2).
+     - Stripes and slots, Scheduler command and status
+     - 8
+   * - ``stripes``, park behind
+     - Both slots open. The host sends one beat of a stripe that DRAM never
+       held and, right behind it, one beat of its open stripe. The open
+       stripe must be parked with that beat in its spilled page, and the new
+       stripe refilled. The old stripe then resumes (it is refilled and the
+       new one parked), and all three stripes complete. Expects 2 spills and
+       3 refills.
+     - Stripes and slots, Spill and fill streams
+     - models, draining stripe
+   * - ``stripes``, park and refill
+     - The relocation port opens two stripes and a third, which parks one of
+       them. The other completes. Three beats of the parked stripe start its
+       refill, and one first-page beat of a new stripe follows. That beat
+       must park the relocation port's open stripe within 4,000 cycles, while
+       the refill holds the lowest reorder-queue entries. All three stripes
+       then complete. Expects 2 spills and 2 refills.
+     - Stripes and slots, Ordering
+     - models, parked first page
    * - ``scoreboard``
      - ``WORD_LINES`` is read from ``ID``. Every die (``WORD_LINES`` / 2, at
        most 32) programs lines 0 to 7 in step at full depth, line 7 last in
@@ -141,11 +191,16 @@ findings are numbered as in the design review table.
        different groups. A ``FOGGY`` without a credit is refused.
        ``FINE_FAIL`` of die 0 line 0 has no held line. ``FINE_FAIL`` of line
        3 on dies 1 and 2 holds line 2, which ``RESOLVE`` releases on die 1
-       and drops on die 2. Groups are closed and freed. Then
-       ``release_ready`` and ``sched_status_ready`` are held low until
-       ``sched_cmd_ready`` falls, and every refusal code is produced.
+       and drops on die 2. Groups are closed and freed. With
+       ``release_ready`` low, six ``FINE_PASS`` commands of last lines that
+       each release two lines come back to back, so the release queue fills
+       and ``sched_cmd_ready`` falls. The same follows for
+       ``sched_status_ready``, and every refusal code is produced. Last,
+       every group but one is closed with a line waiting (one die a group),
+       the last line of each of those dies is allocated in the remaining
+       group, and all lines clear.
      - Scheduler command and status, Release notices
-     - 1, 2, 3
+     - 1, 2, 3, models, every group closed
    * - ``core_reset``
      - A 3-cycle core reset while a page is in egress (after 300 beats), with
        both ports and the scheduler busy, and a 6-cycle one while both ports
@@ -163,9 +218,13 @@ findings are numbered as in the design review table.
    * - ``nand_reset``
      - A 3-cycle nand reset after 400 beats of a page, with the next host
        stripe waiting for that slot, then a 4-cycle one after 700 beats of
-       that stripe with nothing waiting. Each gives one ``FLUSH_RESTART``,
-       the page is sent again from offset 0 and must match. Relocation
-       traffic must go on during the reset.
+       that stripe with nothing waiting, then a 3-cycle one after 960
+       beats, when the whole page is in the FIFO. The last 3-cycle reset
+       comes after 100 beats of a page whose ``PARITY_READY`` still waits
+       behind a full status queue (``sched_status_ready`` low, commands
+       queued). Each gives one ``FLUSH_RESTART``, the page is sent again
+       from offset 0 and must match. Relocation traffic must go on during
+       the reset.
      - Resets of one domain alone, Parity egress
      - 5
    * - ``csr``
@@ -180,9 +239,19 @@ findings are numbered as in the design review table.
      - 4, 6
    * - ``readret``
      - Core resets of 3, 9 and 4 cycles and a cfg and a nand reset, with
-       the read-return check running throughout.
+       the read-return check running throughout. Then the scan clock phase
+       below.
      - Read-return pass-through
      - 4
+   * - ``readret``, scan clock
+     - The functional clocks stop, ``test_mode`` rises with ``scan_en`` low,
+       and all three domains are reset and run on ``scan_clk``. The phase
+       checks 40 cycles of read return, a read of ``ID``, and one page sent
+       with both page flags, which must leave at egress unchanged between a
+       ``PARITY_READY`` and a ``PARITY_SENT``. The design is then reset on
+       the functional clocks.
+     - Clocks, resets and test
+     -
    * - ``random`` (seeds 1, 2, 3)
      - Up to two stripes open on each port, 2 to 4 pages each, 8 pages a
        port. Offsets sequential, bank-major, reversed or shuffled, random
@@ -228,6 +297,12 @@ following reading.
   left only when the flush unit has been idle for 64 cycles, because a
   stripe left for another can still wait behind an egress to be parked, and
   the outcome of a beat for a stripe that is being parked is not specified.
+  The parking phases send a beat of the old stripe only before the park has
+  begun, or after the spill has ended.
+- Which of a port's two open stripes is parked is not assumed. The bench
+  reads it from the spill stream.
+- A beat accepted before the park of its stripe is decided belongs to the
+  spilled page.
 
 Running
 ~~~~~~~
@@ -253,9 +328,9 @@ latch open while ``CLK`` is low, ``GCLK`` = ``CLK`` and the latched
 Results
 -------
 
-Run on the RTL as it stood at its first complete landing, with
-``+period_ns=1``. Times are wall-clock seconds of the simulation alone, one
-run after another.
+Run with ``+period_ns=1`` on the RTL of the current tree. Times are
+wall-clock seconds of the simulation alone in Verilator, four runs at a
+time. The four-state simulator gives the same logs.
 
 .. list-table::
    :header-rows: 1
@@ -267,87 +342,281 @@ run after another.
      - Figures and counts
    * - ``workload``
      - pass
-     - 0.20
-     - fail (assertion)
+     - 0.22
+     - pass
      - ``page_cycles`` 1024, ``stripe_change_cycles`` 5156 (host 2582,
        relocation 5156)
    * - ``banks``
      - pass
-     - 0.28
-     - fail (assertion)
-     - host stalled 2502 cycles, relocation 2608
+     - 0.38
+     - pass
+     - host stalled 2502 cycles, relocation 2608, contested stripe bound
+       to the relocation port
    * - ``stripes``
      - pass
-     - 0.30
-     - fail (assertion)
-     - 2 spills, 2 refills, 1 ``FILL_ERROR``, 3 refusals
+     - 0.59
+     - pass
+     - 6 spills, 7 refills, 1 ``FILL_ERROR``, 64 refusals, 13 pages
    * - ``scoreboard``
      - pass
      - 0.02
-     - fail (assertion)
-     - 564 commands, 262 notices
+     - pass
+     - 728 commands, 328 notices
    * - ``core_reset``
      - pass
-     - 0.21
-     - fail (assertion)
+     - 0.22
+     - pass
      -
    * - ``cfg_reset``
      - pass
-     - 0.07
-     - fail (assertion)
+     - 0.08
+     - pass
      -
    * - ``nand_reset``
      - pass
-     - 0.16
-     - fail (assertion)
-     - 2 ``FLUSH_RESTART``
+     - 0.22
+     - pass
+     - 4 ``FLUSH_RESTART``, 5 pages
    * - ``csr``
      - pass
-     - 0.07
-     - fail (assertion)
+     - 0.08
+     - pass
      -
    * - ``readret``
      - pass
-     - 0.02
-     - fail (assertion)
-     - 856 cycles checked across 3 core resets
+     - 0.06
+     - pass
+     - 856 cycles checked across 3 core resets, then 40 cycles, 1,024
+       egress beats and 2 records on ``scan_clk``
    * - ``random`` seed 1
      - pass
-     - 0.51
-     - fail (assertion)
+     - 0.75
+     - pass
      - 7 stripes, 2 spills, 800 commands, 277 notices
    * - ``random`` seed 2
      - pass
-     - 0.38
-     - fail (assertion)
+     - 0.40
+     - pass
      - 5 stripes, 3 spills, 800 commands, 262 notices
    * - ``random`` seed 3
      - pass
-     - 0.45
-     - fail (assertion)
+     - 0.26
+     - pass
      - 5 stripes, 2 spills, 800 commands, 272 notices
 
-All twelve Verilator runs take 2.7 s together. In the four-state simulator
-every run prints the same log as in Verilator, ends with ``BENCH PASS`` and
-exits 1, because the scoreboard's concurrent assertions (``disable iff
-(rst)``) are evaluated at the first ``core_clk`` edge, while ``rst`` is still
-unknown. With assertions left out all twelve pass there too. Every run also
-passed in Verilator from two random start states (``--x-initial unique``,
-assertions left out for the same reason), and the random run passed for
-seeds 4 to 15.
+The sign-off bench and coverage checks (``--only lock,design,bench,coverage``)
+pass. Coverage reaches 99.5% of lines (838 of 842) and 99.4% of branches (343
+of 345). What is left is the ``default`` arm of the flush step and slot state
+cases, which no state reaches. The ``readret`` run toggles ``scan_clk``, so
+design.json gives ``scan_clk`` a ``period_ns`` of 10, which that run applies.
+The random run also passes for seeds 4 to 15.
 
-Eight hand-made faults in a copy of the RTL were tried, one at a time. Seven
-were caught by at least one run: no same-row forwarding, the two refusal codes
-swapped, the wrong line in a held release notice, no ``FLUSH_RESTART``,
-``egress_tlast`` one beat early, no alternation between conflicting ports and
-a reset synchronizer one stage short. Acting on a ``COMMAND`` write one core
-cycle before the cfg edge was not caught, as it changes no port behaviour in
-a zero-delay simulation.
+Mutants
+~~~~~~~
+
+The first mutant check left eight survivors, each answered by a test. They
+are numbered as in the check's list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 36 20
+
+   * - No.
+     - Mutant
+     - Test
+     - Result
+   * - 7
+     - ``COMMAND`` data register loads ``csr_wdata`` at every ``cfg_clk``
+       edge
+     - random ``csr_wdata`` while ``csr_wvalid`` is low
+     - survives, see below
+   * - 14
+     - ``scan_clk`` of the nand clock mux stuck at 1
+     - ``readret``, scan clock phase
+     - caught (no egress)
+   * - 20
+     - entry 3 of the relocation reorder queue asks for a slot only for a
+       stripe that already has one
+     - ``stripes``, park and refill
+     - caught (no park)
+   * - 97
+     - eighth release-queue entry dropped when not popped
+     - ``scoreboard``, six two-notice commands back to back
+     - caught (notice lost)
+   * - 98
+     - egress restart on a NAND-side reset in every flush step
+     - none possible
+     - survives, see below
+   * - 99
+     - second status record of a cycle lost when six records stay queued
+     - ``stripes``, nearly full status queue
+     - caught (refusal record lost)
+   * - 100
+     - host ingress blind to slot 0
+     - ``stripes``, swapped slots
+     - caught (beat not refused)
+   * - 110
+     - status queue puts the second record of a cycle into entry 3
+     - ``stripes``, swapped slots
+     - caught (records out of order)
+
+Mutant 7 changes no port. The core acts on a ``COMMAND`` write at the first
+``cfg_clk`` edge after the write is taken, and the changed register has then
+loaded the write data at the taking edge just as the real one does. Other
+loads fall between commands and are overwritten by the next ``COMMAND``
+write. Mutant 98 widens the restart condition to the idle, announce and
+restart steps of an egress job, in which the read buffer is already empty and
+no bank request or read is outstanding, so the restart clears nothing that
+is set. Both are equivalent under legal inputs, and the bench cannot catch
+them.
+
+The check was run again with the new tests (``--only mutants``, about four
+minutes on four threads). Mutants 7 and 98 are its only survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - First check
+     - Now
+   * - all modules
+     - 26 of 30
+     - 27 of 30
+     - 29 of 30
+   * - control logic
+     - 14 of 20
+     - 15 of 20
+     - 19 of 20
+
+Gate level
+~~~~~~~~~~
+
+The sign-off gate-level check ran the twelve runs on the synthesized netlist
+and on the placed, scan-stitched netlist, each from three random start states
+and from all ones. All 24 items passed in about five minutes, the scan clock
+phase included. No bench fault showed. The bench judges no output before 12
+cycles of the first reset, and the scan clock phase resets all three domains
+before it judges anything.
+
+Scan shift check
+----------------
+
+``scripts/scan_shift_check.sh`` writes the netlist of the placed DEF
+(``build/flow/place/ebro_xpe.def`` unless another DEF or netlist is given)
+with OpenROAD, traces every chain from ``scan_in`` to ``scan_out`` through
+buffers and inverters (``scripts/scan_chains.py``), and simulates the netlist
+in Verilator with ``test_mode`` and ``scan_en`` high, the functional clocks
+stopped and ``scan_clk`` at 10 ns. Cell models are made from the slow-corner
+Liberty of the LVT and RVT cells. Every clock gate, whatever its size, uses
+the bench's model of ``ICGx1_ASAP7_75t_R``, and the macros use the project's
+models. Tap, fill and decap cells are left out. Every chain is fed its own
+random pattern for its length plus 200 cycles, and each bit must leave at
+``scan_out`` exactly one chain length later, inverted when the chain inverts
+an odd number of times (every SDFH inverts, since its only output is QN). The
+check fails when a chain does not trace, when a scan flop is on no chain, or
+when one bit is wrong.
+
+.. list-table:: Chains of the placed design
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0, 2, 4, 7, 11
+     - ``core_clk``
+     - 766
+   * - 3, 5, 6, 8, 12, 13
+     - ``core_clk``
+     - 767
+   * - 1, 9
+     - ``core_clk``
+     - 768
+   * - 10
+     - ``core_clk``
+     - 774
+   * - 14
+     - ``cfg_clk``
+     - 43
+   * - 15
+     - ``nand_clk``
+     - 175
+
+The placed DEF and the routed DEF (``build/flow/final/ebro_xpe.def``) give the
+same chains. All 10,960 scan flops are on them, and all 16 chains pass on
+both. No chain holds an inverter, so a chain inverts when its length is odd.
+The 14 ``core_clk`` chains differ by at most 8 flops (1.0%). The whole check
+takes about two minutes, nearly all of it the Verilator build.
+
+The check was seen to fail on a copy of the netlist in which ``SE`` of one
+flop (``g_bank[0].u_bank.beat_data[100]``) was tied low:
+
+.. code-block:: text
+
+   chain 2: 766 flops, 209 bits checked, 118 wrong, first at cycle 766
+   SCAN SHIFT FAIL: 1 of 16 chains
+
+With that flop's ``SI`` tied low instead, the trace stops and the check fails
+before simulation (``chain 2: 0 successors after 636 flops``).
+
+Four-state reset check
+----------------------
+
+``tools/sim/reset_x_check.sh`` runs ``scripts/reset_x_tb.sv`` in the
+four-state simulator, on the RTL and on netlists with the kit's cell models
+and timing paths off. With no arguments it checks the RTL and the synthesized
+netlist. The harness applies the bench's reset (all three pins low for 18 core
+cycles, released mid-cycle). It then sends one whole page with both page flags
+on the host port, which must leave at egress, 24 first-page beats on the
+relocation port, a ``FOGGY`` and a ``GROUP_CLOSE`` command and a read of
+``ID``, and last resets each domain alone. From the edge at which a domain's
+registers take their reset (the third after its pin falls) until the end,
+every control output below is sampled at each falling edge of its clock and
+must be 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Control outputs
+   * - ``core_clk``
+     - ``host_tready``, ``reloc_tready``, ``spill_tvalid``, ``spill_tlast``,
+       ``fill_req_valid``, ``fill_tready``, ``release_valid``,
+       ``sched_cmd_ready``, ``sched_status_valid``
+   * - ``cfg_clk``
+     - ``csr_awready``, ``csr_wready``, ``csr_bvalid``, ``csr_arready``,
+       ``csr_rvalid``
+   * - ``nand_clk``
+     - ``egress_tvalid``, ``egress_tlast``
+
+``scan_out`` is left out, because the chains are stitched in the layout and
+carry no function in functional use. ``csr_bresp`` and ``csr_rresp`` are
+constant.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - RTL
+     - pass, 7,343 samples, none unknown
+   * - synthesized netlist (LVT cells simulated with the RVT models of the
+       same function)
+     - pass, 7,343 samples, none unknown
+   * - placed and stitched netlist, as the scan shift check writes it
+     - pass, 7,343 samples, none unknown
+   * - routed netlist (``build/flow/final/ebro_xpe.v``)
+     - pass, 7,343 samples, none unknown
+   * - RTL copy with the reset of the release queue's valid flags removed
+     - fails with ``release_valid`` unknown from core edge 3,
+       ``sched_cmd_ready`` from edge 21 and ``sched_status_valid`` from
+       edge 30
 
 Not covered
-~~~~~~~~~~~
+-----------
 
-- Scan shift, ``test_mode`` and ``scan_clk`` are not exercised.
+- The bench runs the design on ``scan_clk`` only in functional use. Shift
+  is covered by the scan shift check alone, which does not capture.
 - No run tests two core events other than refusals in one cycle (a spill
   and a refill ending together, for example).
 - A ``COMMAND`` write dropped by a reset before the core carries it out is
@@ -355,4 +624,7 @@ Not covered
   invented.
 - Spill and fill back-pressure and random ``egress_tready`` appear only in
   the random runs, and nand resets only in ``nand_reset`` and ``readret``.
-- Gate-level runs are left to sign-off.
+- A port whose two stripes never complete, so that the other port waits for
+  a slot without end, is not tried.
+- The four-state check sends one page to egress but reaches neither the
+  spill nor the fill path.

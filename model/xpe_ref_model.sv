@@ -107,9 +107,10 @@ package xpe_ref_model;
       return pages[stripe].beat[offset];
     endfunction
 
-    function void load(int stripe, parity_page page);
-      pages[stripe] = new();
-      foreach (page.beat[offset]) pages[stripe].beat[offset] = page.beat[offset];
+    // DRAM that never held the stripe returns arbitrary parity, which joins the beats already folded
+    function void merge(int stripe, parity_page page);
+      if (!pages.exists(stripe)) pages[stripe] = new();
+      foreach (page.beat[offset]) pages[stripe].beat[offset] = pages[stripe].beat[offset] ^ page.beat[offset];
     endfunction
 
     function void forget(int stripe);

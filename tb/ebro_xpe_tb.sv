@@ -128,6 +128,7 @@ module ebro_xpe_tb;
   random_source rng_fill;
   random_source rng_release;
   random_source rng_status;
+  random_source rng_csr;
   parity_model parity;
   scoreboard_model board;
 
@@ -141,9 +142,14 @@ module ebro_xpe_tb;
     end
   endfunction
 
-  // clocks
+  // clocks, with scan_clk at ten core periods while the functional clocks are stopped
+  bit functional_clocks;
+  bit scan_clock_on;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    functional_clocks = 1;
+    scan_clock_on = 0;
     core_clk = 0;
     cfg_clk = 0;
     nand_clk = 0;
@@ -151,8 +157,8 @@ module ebro_xpe_tb;
     fork
       forever begin
         #(period_ns / 2.0);
-        core_clk = 1;
-        cfg_clk = ~cfg_clk;
+        core_clk = functional_clocks;
+        cfg_clk = functional_clocks & ~cfg_clk;
         #(period_ns / 2.0);
         core_clk = 0;
       end
@@ -160,8 +166,12 @@ module ebro_xpe_tb;
         #(period_ns * 0.37);
         forever begin
           #(period_ns * 1.25);
-          nand_clk = ~nand_clk;
+          nand_clk = functional_clocks & ~nand_clk;
         end
+      end
+      forever begin
+        #(period_ns * 5.0);
+        scan_clk = scan_clock_on & ~scan_clk;
       end
     join
   end
@@ -174,6 +184,7 @@ module ebro_xpe_tb;
     bit [127:0] data;
     bit [23:0] tag;
     int gap;
+    // refusal code, or -1 for a beat whose fold waits for the binding of its stripe
     int refuse;
     int mark;
   } beat_t;
@@ -185,6 +196,7 @@ module ebro_xpe_tb;
   } refusal_t;
 
   beat_t beats [2][$];
+  beat_t contested [2][$];
   refusal_t expected_refusals [2][$];
   logic [1:0] port_valid;
   logic [1:0][127:0] port_data;
@@ -209,7 +221,9 @@ module ebro_xpe_tb;
     refusal_t refusal;
     accepted_count[port]++;
     if (beat.mark != 0) mark_cycle[beat.mark] = core_cycle;
-    if (beat.refuse != 0) begin
+    if (beat.refuse < 0) begin
+      contested[port].push_back(beat);
+    end else if (beat.refuse != 0) begin
       refusal.stripe = tag_stripe(beat.tag);
       refusal.offset = tag_offset(beat.tag);
       refusal.code = beat.refuse;
@@ -517,7 +531,7 @@ module ebro_xpe_tb;
         if (!dram.exists(fill_stripe)) begin
           dram[fill_stripe] = new();
           foreach (dram[fill_stripe].beat[index]) dram[fill_stripe].beat[index] = rng_fill.wide();
-          parity.load(fill_stripe, dram[fill_stripe]);
+          parity.merge(fill_stripe, dram[fill_stripe]);
         end
         if (fill_error_beat >= 0) begin
           fill_bad_beat = fill_error_beat;
@@ -683,8 +697,16 @@ module ebro_xpe_tb;
       if (csr_awvalid && csr_awready === 1'b1) address_done = 1;
       if (csr_wvalid && csr_wready === 1'b1) data_done = 1;
       @(negedge cfg_clk);
-      if (address_done) csr_awvalid = 1'b0;
-      if (data_done) csr_wvalid = 1'b0;
+      // address and data are junk once their valid is low
+      if (address_done) begin
+        csr_awvalid = 1'b0;
+        csr_awaddr = 12'(rng_csr.next());
+      end
+      if (data_done) begin
+        csr_wvalid = 1'b0;
+        csr_wdata = 32'(rng_csr.next());
+        csr_wstrb = 4'(rng_csr.next());
+      end
     end
     csr_bready = 1'b1;
     while (csr_bvalid !== 1'b1) @(negedge cfg_clk);
@@ -704,6 +726,7 @@ module ebro_xpe_tb;
     while (csr_arready !== 1'b1) @(negedge cfg_clk);
     @(negedge cfg_clk);
     csr_arvalid = 1'b0;
+    csr_araddr = 12'(rng_csr.next());
     csr_rready = 1'b1;
     while (csr_rvalid !== 1'b1) @(negedge cfg_clk);
     value = csr_rdata;
@@ -780,6 +803,12 @@ module ebro_xpe_tb;
         beats[port].push_back(make_beat(port, stripe, offsets[index], first && page == 0, 1'b0));
   endfunction
 
+  // sequential offsets from first up to, not including, last
+  function automatic void push_range(int port, int stripe, bit first_page, bit last_page, int first, int last);
+    for (int offset = first; offset < last; offset++)
+      beats[port].push_back(make_beat(port, stripe, offset, first_page, last_page));
+  endfunction
+
   function automatic void push_refused(int port, int stripe, int offset, int code, int gap = 0);
     beat_t beat;
     beat = make_beat(port, stripe, offset, 1'b0, 1'b0);
@@ -798,6 +827,20 @@ module ebro_xpe_tb;
 
   task automatic wait_parity_ready(int stripe);
     while (!parity_ready_seen.exists(stripe)) @(negedge core_clk);
+  endtask
+
+  task automatic wait_spills(longint target, int cycles, string what);
+    longint deadline;
+    deadline = core_cycle + cycles;
+    while (spills < target && core_cycle < deadline) @(negedge core_clk);
+    if (spills < target) fail($sformatf("%s: no spill within %0d cycles", what, cycles));
+  endtask
+
+  task automatic wait_fills(longint target, int cycles, string what);
+    longint deadline;
+    deadline = core_cycle + cycles;
+    while (fills < target && core_cycle < deadline) @(negedge core_clk);
+    if (fills < target) fail($sformatf("%s: no refill within %0d cycles", what, cycles));
   endtask
 
   task automatic wait_marks(int first, int second);
@@ -1007,6 +1050,55 @@ module ebro_xpe_tb;
     wait_sent(reloc_b);
     wait_sent(host_c);
     wait_sent(reloc_d);
+
+    test_banks_contested();
+  endtask
+
+  // one new stripe on both ports in one cycle
+  task automatic test_banks_contested();
+    int stripe;
+    int winner;
+    bit [31:0] status;
+    beat_t beat;
+    stripe = next_stripe;
+    next_stripe++;
+
+    phase = "one new stripe on both ports in one cycle";
+    wait_quiet();
+    for (int offset = 0; offset < 2; offset++) begin
+      beat = make_beat(0, stripe, offset, 1'b1, 1'b0);
+      beat.refuse = -1;
+      beats[0].push_back(beat);
+      beat = make_beat(1, stripe, offset + 2, 1'b1, 1'b0);
+      beat.refuse = -1;
+      beats[1].push_back(beat);
+    end
+    wait_port_idle(0);
+    wait_port_idle(1);
+    repeat (20) @(negedge core_clk);
+
+    // the status register names the port of the only open slot
+    csr_read(REG_STATUS, status);
+    if (status[1:0] == 2'd1 && status[3:2] == 2'd0) winner = int'(status[4]);
+    else if (status[3:2] == 2'd1 && status[1:0] == 2'd0) winner = int'(status[5]);
+    else begin
+      fail($sformatf("STATUS %h after both ports started one stripe, expected one open slot", status));
+      winner = 0;
+    end
+    $display("contested stripe %0d bound to port %0d", stripe, winner);
+    foreach (contested[winner][index])
+      parity.fold(stripe, tag_offset(contested[winner][index].tag), contested[winner][index].data, 1'b1);
+    contested[0].delete();
+    contested[1].delete();
+
+    phase = "the winning port completes the stripe";
+    if (winner == 0) push_range(0, stripe, 1'b1, 1'b0, 2, PAGE_BEATS);
+    else begin
+      push_range(1, stripe, 1'b1, 1'b0, 0, 2);
+      push_range(1, stripe, 1'b1, 1'b0, 4, PAGE_BEATS);
+    end
+    push_page(winner, stripe, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    wait_sent(stripe);
   endtask
 
   // refusals, park and refill
@@ -1074,6 +1166,172 @@ module ebro_xpe_tb;
     check_register(REG_PAGES_PARKED, 32'h0002_0002);
     check_register(REG_PAGES_SENT, 32'd4);
     check_register(REG_STRIPE_ERRORS, 32'd3);
+
+    test_stripes_swapped();
+    test_park_behind();
+    test_park_refill();
+
+    phase = "counters after parking";
+    wait_quiet();
+    $display("stripes: %0d spills, %0d refills, %0d refusals, %0d pages sent", spills, fills, refused_seen, pages_sent);
+    check_register(REG_PAGES_PARKED, {fills[15:0], spills[15:0]});
+    check_register(REG_PAGES_SENT, pages_sent[15:0]);
+    check_register(REG_STRIPE_ERRORS, refused_seen[15:0]);
+  endtask
+
+  // refusals from the slot that the relocation port opened first
+  task automatic test_stripes_swapped();
+    int reloc_e;
+    int host_f;
+    reloc_e = next_stripe;
+    host_f = next_stripe + 1;
+    next_stripe += 2;
+
+    phase = "relocation opens first";
+    push_page(1, reloc_e, 1'b1, 1'b0, ORDER_SEQUENTIAL);
+    wait_port_idle(1);
+    push_page(0, host_f, 1'b1, 1'b0, ORDER_SEQUENTIAL);
+    wait_port_idle(0);
+
+    // the refusal records meet a CMD_DONE record in the same cycle
+    phase = "refusals while every cycle brings a CMD_DONE";
+    for (int index = 0; index < 300; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
+    repeat (20) @(negedge core_clk);
+    for (int index = 0; index < 6; index++) begin
+      push_refused(0, reloc_e, 11 + index, CODE_OTHER_PORT, index);
+      push_refused(1, host_f, 21 + index, CODE_OTHER_PORT, 2 * index);
+    end
+    wait_port_idle(0);
+    wait_port_idle(1);
+    wait_commands_done();
+
+    // a slow status reader keeps the queue nearly full when the two records arrive together
+    phase = "refusals and commands against a nearly full status queue";
+    status_ready_percent = 30;
+    for (int index = 0; index < 400; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
+    repeat (20) @(negedge core_clk);
+    for (int index = 0; index < 24; index++) begin
+      push_refused(0, reloc_e, 40 + index, CODE_OTHER_PORT, index % 5);
+      push_refused(1, host_f, 70 + index, CODE_OTHER_PORT, index % 3);
+    end
+    wait_port_idle(0);
+    wait_port_idle(1);
+    wait_commands_done();
+    status_ready_percent = 100;
+
+    phase = "host refuses its own stripe in egress";
+    egress_hold = 1;
+    push_page(0, host_f, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    wait_port_idle(0);
+    wait_parity_ready(host_f);
+    push_refused(0, host_f, 33, CODE_STRIPE_CLOSED);
+    wait_port_idle(0);
+    repeat (20) @(negedge core_clk);
+    egress_hold = 0;
+    push_page(1, reloc_e, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    wait_sent(host_f);
+    wait_sent(reloc_e);
+  endtask
+
+  // park for a stripe that DRAM never held, old stripe right behind
+  task automatic test_park_behind();
+    int host_a;
+    int reloc_b;
+    int host_p;
+    longint spills_before;
+    longint fills_before;
+    host_a = next_stripe;
+    reloc_b = next_stripe + 1;
+    host_p = next_stripe + 2;
+    next_stripe += 3;
+
+    phase = "both slots open";
+    wait_quiet();
+    push_page(0, host_a, 1'b1, 1'b0, ORDER_SEQUENTIAL);
+    push_page(1, reloc_b, 1'b1, 1'b0, ORDER_SEQUENTIAL);
+    wait_port_idle(0);
+    wait_port_idle(1);
+    repeat (20) @(negedge core_clk);
+
+    phase = "beat of a new stripe, old stripe right behind";
+    spills_before = spills;
+    fills_before = fills;
+    push_range(0, host_p, 1'b0, 1'b0, 5, 6);
+    beats[0][beats[0].size() - 1].mark = 7;
+    push_range(0, host_a, 1'b0, 1'b0, 5, 6);
+    beats[0][beats[0].size() - 1].mark = 8;
+    wait_port_idle(0);
+    if (mark_cycle[8] != mark_cycle[7] + 1) fail("the old stripe's beat was not taken right behind the new one");
+    wait_spills(spills_before + 1, 4000, "park of the old stripe");
+    wait_fills(fills_before + 1, 4000, "refill of the new stripe");
+    if (!spill_done.exists(host_a)) fail("the old stripe was not the one parked");
+
+    phase = "old stripe resumes and completes";
+    push_range(0, host_a, 1'b0, 1'b0, 0, 5);
+    push_range(0, host_a, 1'b0, 1'b0, 6, PAGE_BEATS);
+    push_page(0, host_a, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    push_page(0, host_p, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    push_page(1, reloc_b, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    wait_sent(host_a);
+    wait_sent(host_p);
+    wait_sent(reloc_b);
+    if (spills != spills_before + 2 || fills != fills_before + 3)
+      fail($sformatf("%0d spills and %0d refills, expected 2 and 3", spills - spills_before, fills - fills_before));
+  endtask
+
+  // refill of a parked stripe while the open one is parked
+  task automatic test_park_refill();
+    int reloc_c;
+    int reloc_d;
+    int reloc_e;
+    int reloc_g;
+    int parked;
+    int kept;
+    longint spills_before;
+    longint fills_before;
+    reloc_c = next_stripe;
+    reloc_d = next_stripe + 1;
+    reloc_e = next_stripe + 2;
+    reloc_g = next_stripe + 3;
+    next_stripe += 4;
+
+    phase = "relocation opens both slots, then a third stripe";
+    wait_quiet();
+    spills_before = spills;
+    fills_before = fills;
+    push_page(1, reloc_c, 1'b1, 1'b0, ORDER_SEQUENTIAL);
+    push_page(1, reloc_d, 1'b1, 1'b0, ORDER_SEQUENTIAL);
+    push_page(1, reloc_e, 1'b1, 1'b0, ORDER_SEQUENTIAL);
+    wait_port_idle(1);
+    wait_spills(spills_before + 1, 4000, "park for the third stripe");
+    parked = spill_done.exists(reloc_c) ? reloc_c : reloc_d;
+    kept = parked == reloc_c ? reloc_d : reloc_c;
+
+    phase = "the stripe left open completes";
+    push_page(1, kept, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    wait_sent(kept);
+    repeat (20) @(negedge core_clk);
+
+    // the refill's beats hold the lowest queue entries, so the new stripe's beat waits in a higher one
+    phase = "refill of the parked stripe while a new stripe parks the open one";
+    push_range(1, parked, 1'b0, 1'b0, 0, 3);
+    push_range(1, reloc_g, 1'b1, 1'b0, 0, 1);
+    wait_port_idle(1);
+    wait_fills(fills_before + 1, 4000, "refill of the parked stripe");
+    wait_spills(spills_before + 2, 4000, "park for the new stripe's first beat");
+    if (!spill_done.exists(reloc_e)) fail("the open stripe was not the one parked");
+
+    phase = "all three stripes complete";
+    push_range(1, reloc_g, 1'b1, 1'b0, 1, PAGE_BEATS);
+    push_range(1, parked, 1'b0, 1'b0, 3, PAGE_BEATS);
+    push_page(1, parked, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    push_page(1, reloc_g, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    push_page(1, reloc_e, 1'b0, 1'b1, ORDER_SEQUENTIAL);
+    wait_sent(parked);
+    wait_sent(reloc_g);
+    wait_sent(reloc_e);
+    if (spills != spills_before + 2 || fills != fills_before + 2)
+      fail($sformatf("%0d spills and %0d refills, expected 2 and 2", spills - spills_before, fills - fills_before));
   endtask
 
   // scoreboard
@@ -1084,6 +1342,7 @@ module ebro_xpe_tb;
   task automatic test_scoreboard();
     int dies;
     int lines;
+    int closed_groups;
     longint stalls_before;
     dies = word_lines / 2;
     if (dies > 32) dies = 32;
@@ -1119,16 +1378,15 @@ module ebro_xpe_tb;
     wait_commands_done();
     check_register(REG_STATUS, word_lines << 8, 32'h0000_7f00);
 
+    // the fine verifies of the top lines come back to back, two notices each, to fill the queue
     phase = "release queue held";
     release_ready_percent = 0;
-    for (int die = 0; die < 4; die++) begin
+    for (int die = 0; die < 6; die++) begin
       push_foggy(die, 16, 8, 1'b0);
       push_foggy(die, 17, 9, 1'b1);
     end
-    for (int die = 0; die < 4; die++) begin
-      push_command(OP_FINE_PASS, die, 16);
-      push_command(OP_FINE_PASS, die, 17);
-    end
+    for (int die = 0; die < 6; die++) push_command(OP_FINE_PASS, die, 16);
+    for (int die = 0; die < 6; die++) push_command(OP_FINE_PASS, die, 17);
     stalls_before = command_stalls;
     repeat (300) @(negedge core_clk);
     if (command_stalls == stalls_before) fail("sched_cmd_ready never fell with release_ready held low");
@@ -1167,6 +1425,25 @@ module ebro_xpe_tb;
     wait_commands_done();
     status_ready_percent = 100;
     release_ready_percent = 100;
+
+    phase = "every group but one closed with lines waiting";
+    wait_quiet();
+    closed_groups = word_lines / 2 - 1;
+    if (closed_groups > GROUPS - 1) closed_groups = GROUPS - 1;
+    for (int group = 0; group < closed_groups; group++) begin
+      push_foggy(group, 200, group, 1'b0);
+      push_command(OP_GROUP_CLOSE, 0, 0, group);
+    end
+
+    phase = "last line of each die in the one remaining group";
+    for (int die = 0; die < closed_groups; die++) push_foggy(die, 201, GROUPS - 1, 1'b1);
+    for (int die = 0; die < closed_groups; die++) begin
+      push_command(OP_FINE_PASS, die, 200);
+      push_command(OP_FINE_PASS, die, 201);
+    end
+    push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
+    wait_commands_done();
+    check_register(REG_STATUS, word_lines << 8, 32'h0000_7f00);
   endtask
 
   // one domain reset in mid-traffic
@@ -1278,11 +1555,15 @@ module ebro_xpe_tb;
     int host_a;
     int reloc_b;
     int host_c;
+    int host_d;
+    int host_e;
     longint reloc_count;
     host_a = next_stripe;
     reloc_b = next_stripe + 1;
     host_c = next_stripe + 2;
-    next_stripe += 3;
+    host_d = next_stripe + 3;
+    host_e = next_stripe + 4;
+    next_stripe += 5;
 
     phase = "restart with a stripe waiting for the slot";
     push_page(0, host_a, 1'b1, 1'b0, ORDER_SEQUENTIAL);
@@ -1305,8 +1586,29 @@ module ebro_xpe_tb;
     wait_sent(host_c);
     wait_sent(reloc_b);
     if (flush_restarts != 2) fail($sformatf("%0d FLUSH_RESTART records after the second nand reset", flush_restarts));
+
+    phase = "restart with the last beats in the FIFO";
+    push_page(0, host_d, 1'b1, 1'b1, ORDER_SEQUENTIAL);
+    wait_parity_ready(host_d);
+    while (egress_current.size() < PAGE_BEATS - 64) @(negedge core_clk);
+    pulse_nand_reset(3);
+    wait_sent(host_d);
+    if (flush_restarts != 3) fail($sformatf("%0d FLUSH_RESTART records after the third nand reset", flush_restarts));
+
+    // PARITY_READY is still waiting behind a full status queue when the restart comes
+    phase = "restart while the status queue is full";
+    status_ready_percent = 0;
+    for (int index = 0; index < 12; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
+    push_page(0, host_e, 1'b1, 1'b1, ORDER_SEQUENTIAL);
+    while (egress_current.size() < 100) @(negedge core_clk);
+    pulse_nand_reset(3);
+    repeat (40) @(negedge core_clk);
+    status_ready_percent = 100;
+    wait_sent(host_e);
+    wait_commands_done();
+    if (flush_restarts != 4) fail($sformatf("%0d FLUSH_RESTART records after the fourth nand reset", flush_restarts));
     wait_quiet();
-    check_register(REG_PAGES_SENT, 32'd3);
+    check_register(REG_PAGES_SENT, 32'd5);
   endtask
 
   // configuration registers
@@ -1440,6 +1742,147 @@ module ebro_xpe_tb;
     pulse_core_reset(4);
     repeat (300) @(negedge core_clk);
     $display("read return: %0d cycles checked across %0d core resets", readret_checks, core_resets);
+    test_scan_clock();
+  endtask
+
+  // functional run on scan_clk. the bench's processes stop with the functional clocks, so this
+  // task drives and checks the ports itself
+  task automatic test_scan_clock();
+    bit [271:0] presented [$];
+    bit [127:0] page [PAGE_BEATS];
+    bit [127:0] egress_seen [$];
+    bit [63:0] records [$];
+    bit [31:0] value;
+    int stripe;
+    int index;
+    int cycles;
+    int egress_cycles;
+    bit egress_last [$];
+
+    phase = "functional run on scan_clk";
+    wait_quiet();
+    @(negedge core_clk);
+    checks_on = 0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    nand_rst_n = 1'b0;
+    functional_clocks = 0;
+    #(period_ns * 5.0);
+    test_mode = 1'b1;
+    scan_clock_on = 1;
+    port_valid <= 2'b00;
+    sched_cmd_valid <= 1'b0;
+    fill_tvalid <= 1'b0;
+    repeat (6) @(negedge scan_clk);
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    nand_rst_n = 1'b1;
+    repeat (4) @(negedge scan_clk);
+    sched_status_ready <= 1'b1;
+    release_ready <= 1'b1;
+    spill_tready <= 1'b1;
+    fill_req_ready <= 1'b1;
+    egress_tready <= 1'b1;
+
+    phase = "read return on scan_clk";
+    for (int cycle = 0; cycle < 40; cycle++) begin
+      @(negedge scan_clk);
+      if (cycle >= 2 && {readret_out_side, readret_out_data} !== presented[cycle - 2])
+        fail($sformatf("read return on scan_clk, cycle %0d: %h, expected %h", cycle,
+                       {readret_out_side, readret_out_data}, presented[cycle - 2]));
+      presented.push_back({16'(rng_readret.next()), rng_readret.next(), rng_readret.next(), rng_readret.next(),
+                           rng_readret.next()});
+      readret_in_side <= presented[cycle][271:256];
+      readret_in_data <= presented[cycle][255:0];
+    end
+
+    phase = "configuration read on scan_clk";
+    @(negedge scan_clk);
+    csr_arvalid = 1'b1;
+    csr_araddr = REG_ID;
+    cycles = 0;
+    while (csr_arready !== 1'b1 && cycles < 20) begin
+      @(negedge scan_clk);
+      cycles++;
+    end
+    @(negedge scan_clk);
+    csr_arvalid = 1'b0;
+    csr_rready = 1'b1;
+    while (csr_rvalid !== 1'b1 && cycles < 40) begin
+      @(negedge scan_clk);
+      cycles++;
+    end
+    value = csr_rdata;
+    @(negedge scan_clk);
+    csr_rready = 1'b0;
+    if (value !== {16'h5845, 8'h00, word_lines[7:0]}) fail($sformatf("ID reads %h on scan_clk", value));
+
+    phase = "one page through the banks and egress on scan_clk";
+    stripe = next_stripe;
+    next_stripe++;
+    foreach (page[offset]) page[offset] = traffic[0].wide();
+    fork
+      begin
+        index = 0;
+        cycles = 0;
+        while (index < PAGE_BEATS && cycles < 4 * PAGE_BEATS) begin
+          @(negedge scan_clk);
+          cycles++;
+          port_valid[0] <= 1'b1;
+          port_data[0] <= page[index];
+          port_tag[0] <= beat_tag(stripe, index, 1'b1, 1'b1);
+          if (host_tready === 1'b1) index++;
+        end
+        @(negedge scan_clk);
+        port_valid[0] <= 1'b0;
+      end
+      begin
+        egress_cycles = 0;
+        while ((egress_seen.size() < PAGE_BEATS || records.size() < 2) && egress_cycles < 8 * PAGE_BEATS) begin
+          @(negedge scan_clk);
+          egress_cycles++;
+          if (egress_tvalid === 1'b1) begin
+            egress_seen.push_back(egress_tdata);
+            egress_last.push_back(egress_tlast);
+          end
+          if (sched_status_valid === 1'b1) records.push_back(sched_status_data);
+        end
+      end
+    join
+    if (egress_seen.size() != PAGE_BEATS) begin
+      fail($sformatf("%0d egress beats on scan_clk, expected %0d", egress_seen.size(), PAGE_BEATS));
+    end else begin
+      foreach (egress_seen[offset]) begin
+        if (egress_seen[offset] !== page[offset] || egress_last[offset] !== (offset == PAGE_BEATS - 1)) begin
+          fail($sformatf("egress beat %0d on scan_clk: %h last %b", offset, egress_seen[offset], egress_last[offset]));
+          break;
+        end
+      end
+    end
+    if (records.size() != 2 || records[0] !== flush_record(KIND_PARITY_READY, stripe) ||
+        records[1] !== flush_record(KIND_PARITY_SENT, stripe))
+      fail($sformatf("%0d status records on scan_clk, expected PARITY_READY and PARITY_SENT", records.size()));
+    $display("scan_clk: %0d read-return cycles, ID %h, %0d egress beats, %0d records",
+             presented.size(), value, egress_seen.size(), records.size());
+
+    phase = "back to the functional clocks";
+    @(negedge scan_clk);
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    nand_rst_n = 1'b0;
+    scan_clock_on = 0;
+    repeat (2) #(period_ns * 10.0);
+    test_mode = 1'b0;
+    functional_clocks = 1;
+    repeat (6) @(negedge core_clk);
+    clear_core_state();
+    core_rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    nand_rst_n = 1'b1;
+    repeat (8) @(negedge core_clk);
+    readret_history = 0;
+    egress_current.delete();
+    checks_on = 1;
   endtask
 
   // mixed random traffic
@@ -1598,13 +2041,13 @@ module ebro_xpe_tb;
     case (name)
       "workload": limit = 60000;
       "banks": limit = 80000;
-      "stripes": limit = 80000;
+      "stripes": limit = 160000;
       "scoreboard": limit = 40000;
       "core_reset": limit = 60000;
       "cfg_reset": limit = 60000;
       "nand_reset": limit = 80000;
       "csr": limit = 60000;
-      "readret": limit = 20000;
+      "readret": limit = 60000;
       default: limit = 200000;
     endcase
     #1;
@@ -1633,6 +2076,7 @@ module ebro_xpe_tb;
     rng_fill = new(64'(seed) + 64'd14);
     rng_release = new(64'(seed) + 64'd15);
     rng_status = new(64'(seed) + 64'd16);
+    rng_csr = new(64'(seed) + 64'd17);
     parity = new();
     board = new(64);
 
