@@ -5,6 +5,7 @@ CONFIG := signoff/ebro_xpe.toml
 include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
+include flow/handoff.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 

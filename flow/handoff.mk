@@ -1,0 +1,74 @@
+# views for chip integration, each redone when the content of its inputs changes
+HANDOFF_CORNERS := SS TT FF
+
+build/handoff/work/%.md5: FORCE
+	@mkdir -p $(@D)
+	@md5sum $(HANDOFF_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
+# copies of the routed design and the constraints
+HANDOFF_INPUTS_gds = build/flow/final/ebro_xpe.gds
+HANDOFF_INPUTS_netlist = build/flow/final/ebro_xpe.v
+HANDOFF_INPUTS_sdc = constraints/func.sdc constraints/shift.sdc
+
+build/handoff/work/gds.md5: build/flow/final/ebro_xpe.gds
+build/handoff/work/netlist.md5: build/flow/final/ebro_xpe.odb
+build/handoff/work/sdc.md5: constraints/func.sdc constraints/shift.sdc
+
+build/handoff/ebro_xpe.gds: build/handoff/work/gds.md5
+	cp build/flow/final/ebro_xpe.gds $@
+
+build/handoff/ebro_xpe.v: build/handoff/work/netlist.md5
+	cp build/flow/final/ebro_xpe.v $@
+
+build/handoff/func.sdc build/handoff/shift.sdc: build/handoff/%.sdc: build/handoff/work/sdc.md5
+	cp constraints/$*.sdc $@
+
+# abstract
+HANDOFF_INPUTS_lef = flow/handoff.tcl build/flow/final/ebro_xpe.odb
+
+build/handoff/work/lef.md5: build/flow/final/ebro_xpe.odb
+
+build/handoff/ebro_xpe.lef: build/handoff/work/lef.md5
+	$(PLACE_ROUTE) flow/handoff.tcl > build/handoff/work/lef.log 2>&1 || (tail -20 build/handoff/work/lef.log; false)
+
+# timing views and parasitics, one session a corner
+HANDOFF_CORNER_INPUTS := flow/handoff_corner.tcl flow/extract.tcl constraints/func.sdc build/flow/final/ebro_xpe.odb
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_INPUTS_$(corner) = $(HANDOFF_CORNER_INPUTS)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval build/handoff/work/$(corner).md5: build/flow/final/ebro_xpe.odb))
+
+build/handoff/ebro_xpe_%.lib: build/handoff/work/%.md5
+	HANDOFF_CORNER=$* $(PLACE_ROUTE) flow/handoff_corner.tcl > build/handoff/work/$*.log 2>&1 || (tail -20 build/handoff/work/$*.log; false)
+	@grep "^handoff" build/handoff/work/$*.log
+
+build/handoff/ebro_xpe_%.spef: build/handoff/ebro_xpe_%.lib
+	@test -f $@
+
+# each view read back, the abstract by OpenROAD with the kit's technology and each timing view by OpenSTA
+HANDOFF_INPUTS_lef_check = flow/handoff_lef_check.tcl build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v
+$(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_INPUTS_lib_check_$(corner) = flow/handoff_lib_check.tcl \
+	build/handoff/ebro_xpe_$(corner).lib build/handoff/work/arrival_$(corner).txt))
+
+build/handoff/work/lef_check.md5: build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v
+$(foreach corner,$(HANDOFF_CORNERS),$(eval build/handoff/work/lib_check_$(corner).md5: build/handoff/ebro_xpe_$(corner).lib))
+
+build/handoff/work/lef_check.log: build/handoff/work/lef_check.md5
+	openroad -no_init -exit flow/handoff_lef_check.tcl > $@.new 2>&1 || (grep "^handoff\|rror" $@.new; false)
+	@mv $@.new $@
+	@grep "^handoff" $@
+
+build/handoff/work/lib_check_%.log: build/handoff/work/lib_check_%.md5
+	HANDOFF_CORNER=$* sta -no_init -exit flow/handoff_lib_check.tcl > $@.new 2>&1 || (grep "^handoff\|rror" $@.new; false)
+	@mv $@.new $@
+	@grep "^handoff" $@
+
+HANDOFF_VIEWS := build/handoff/ebro_xpe.gds build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v \
+	build/handoff/func.sdc build/handoff/shift.sdc \
+	$(foreach corner,$(HANDOFF_CORNERS),build/handoff/ebro_xpe_$(corner).lib build/handoff/ebro_xpe_$(corner).spef)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS) build/handoff/work/lef_check.log \
+	$(foreach corner,$(HANDOFF_CORNERS),build/handoff/work/lib_check_$(corner).log)
