@@ -13,7 +13,7 @@ include flow/handoff.mk
 ci: bench ci-flow equivalence early check-floorplan
 
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: build/flow/place/ebro_xpe.def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/flow/place/ebro_xpe.def --out build/signoff/early

@@ -17,6 +17,10 @@ with full scan and clock gating. The ports and registers are specified in the
 interface chapter, the units and their pipeline in the microarchitecture
 chapter.
 
+The RTL is frozen. A change to it from here on needs a reason from a
+report, a review or a failing test, named in its commit, and coverage is
+checked on every landing.
+
 Sizes
 -----
 
