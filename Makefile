@@ -18,8 +18,19 @@ bench:
 early: build/flow/place/ebro_xpe.def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/flow/place/ebro_xpe.def --out build/signoff/early
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS)
+# whole sign-off from a clean checkout: the flow to GDS, the command, and the project's own checks
+signoff: gds handoff
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) -k check-floorplan check-clocks check-cells scan-check reset-check || status=1; \
+	exit $$status
+
+.PHONY: scan-check reset-check
+scan-check: build/flow/final/ebro_xpe.def
+	scripts/scan_shift_check.sh $<
+
+reset-check: build/flow/synth/ebro_xpe.v build/flow/final/ebro_xpe.v
+	tools/sim/reset_x_check.sh rtl rtl netlist build/flow/synth/ebro_xpe.v netlist build/flow/final/ebro_xpe.v
 
 # small picture for the README
 runs/place_small.png: runs/place.png
