@@ -32,6 +32,6 @@ scan-check: build/flow/final/ebro_xpe.def
 reset-check: build/flow/synth/ebro_xpe.v build/flow/final/ebro_xpe.v
 	tools/sim/reset_x_check.sh rtl rtl netlist build/flow/synth/ebro_xpe.v netlist build/flow/final/ebro_xpe.v
 
-# small picture for the README
-runs/place_small.png: runs/place.png
+# small pictures for the README
+runs/%_small.png: runs/%.png
 	convert $< -resize 480x -colors 64 $@

@@ -1,10 +1,12 @@
 include = "signoff/ebro_xpe.limits.toml"
 design = "design.json"
+# the exception audit traces every port one by one on the extracted design, about 100 minutes at SS
+patience = 6
 related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/flow/synth/ebro_xpe.v"
-def = "build/flow/place/ebro_xpe.def"
+def = "build/flow/final/ebro_xpe.def"
 gds = "build/flow/final/ebro_xpe.gds"
 
 [[mode]]
