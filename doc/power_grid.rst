@@ -139,3 +139,34 @@ straps at the same 21.6 um pitch. The top's own drop from the bumps to those str
 the limit, so feeding the block along the whole of each M9 strap stands for the top's grid as seen at the
 block edge. The figures above are estimates from the wire tables. The sign-off IR check measures the drop on
 the routed block at the power that its workload gives.
+
+Measured drop
+-------------
+
+The sign-off IR check on the routed block, at the 72.1 mW that its workload gives at TT with the macros'
+added power, fed over every M9 pin shape with ideal supplies, found the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of 0.7 V
+     - Mean drop
+     - Worst place
+   * - VDD
+     - 16.1 mV
+     - 2.30%
+     - 1.8 mV
+     - the VDD pin of the register file ``u_egress_fifo.u_low``
+   * - VSS
+     - 13.0 mV
+     - 1.86%
+     - 1.5 mV
+     - the south band under the register files
+
+Both nets pass the 3% limit, but the worst drop is twice the 7 mV that the block was designed for, and it
+lies at the register files and the bottom rows of the south band, where the mean density of the estimate
+does not hold. The budget split with the controller's grid (7 mV here, 14 mV above) is therefore not met
+there, and the M8 straps near the south edge and the register files' supply pins are the first places to
+strengthen.

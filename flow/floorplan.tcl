@@ -84,6 +84,20 @@ if {$channel < $least_channel || $channel - 2 * $halo < 14.0} {
 }
 set row_bottom [expr {$core_bottom + round(($core_top - $core_bottom - $sram_height) / 2 / $row_height) * $row_height}]
 
+# the SRAMs' M4 pins must lie on M4 tracks for the router to reach them, and the macros on the row grid. The
+# bank row moves up by whole rows until the placer leaves a trial macro where it was put.
+set trial [lindex [dict values $banks] 0]
+foreach rows {0 1 2 3 4 5 6 7} {
+    set candidate [expr {$row_bottom + $rows * $row_height}]
+    $trial setPlacementStatus PLACED
+    place_macro -macro_name [$trial getName] -location [list $row_left $candidate] -orientation MY
+    if {abs([[$trial getBBox] yMin] - round($candidate * $scale)) == 0} {
+        set row_bottom $candidate
+        break
+    }
+}
+$trial setPlacementStatus PLACED
+
 # each lower-left corner is rounded up onto the site grid, which keeps every gap at its nominal width or more.
 set x $row_left
 dict for {bank inst} [lsort -stride 2 -integer -index 0 $banks] {
@@ -132,9 +146,9 @@ if {$regfile_bottom + $regfile_height + 2 * $halo > $row_bottom} {
     error "floorplan: the south band is too low for the register files"
 }
 set left_x [expr {$core_left + round(($egress_middle - $regfile_channel / 2 - $regfile_width - $core_left) / $site_width) * $site_width}]
-place_macro -macro_name [lindex $regfiles 0] -location [list $left_x $regfile_bottom] -orientation MY -exact
+place_macro -macro_name [lindex $regfiles 0] -location [list $left_x $regfile_bottom] -orientation MY
 set right_x [expr {$core_left + ceil(($left_x + $regfile_width + $regfile_channel - $core_left) / $site_width - 1e-6) * $site_width}]
-place_macro -macro_name [lindex $regfiles 1] -location [list $right_x $regfile_bottom] -orientation R0 -exact
+place_macro -macro_name [lindex $regfiles 1] -location [list $right_x $regfile_bottom] -orientation R0
 foreach name $regfiles {
     [$block findInst $name] setPlacementStatus FIRM
 }

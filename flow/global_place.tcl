@@ -1,8 +1,12 @@
 set stage_input build/flow/scan/ebro_xpe.odb
 source flow/open_stage.tcl
 read_sdc constraints/func.sdc
+source flow/regions.tcl
 
 global_placement -timing_driven -density $place_density
+foreach region $placement_regions {
+    odb::dbRegion_destroy $region
+}
 
 source flow/scan_stitch.tcl
 

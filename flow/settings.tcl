@@ -6,10 +6,6 @@ set west_column 15.0
 set least_channel 15.0
 set tap_distance 25
 
-# routing
-set lowest_signal_layer M2
-set highest_signal_layer M7
-
 # placement
 set place_density 0.55
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* *DFFASRHQN* ICG*}
@@ -17,3 +13,31 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQx4* *DFFASRHQN* ICG
 # scan
 set core_chains 14
 set chain_balance 0.02
+
+# clock trees
+set clock_root_cell BUFx16f_ASAP7_75t_L
+set clock_cells {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_gate_cell ICGx3_ASAP7_75t_L
+set clock_port_cell BUFx8_ASAP7_75t_L
+set clock_cluster_size 40
+set clock_cluster_diameter 50
+set clock_tree_skew 40
+
+# skew schedule
+set leaf_cell BUFx6f_ASAP7_75t_L
+set delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set tap_lead 30
+set schedule_tolerance 15
+
+# repair
+set hold_margin 10
+set slew_margin 25
+
+# routing
+set lowest_signal_layer M2
+set highest_signal_layer M7
+set clock_lowest_layer M4
+set layer_adjustment 0.25
+
+# fill
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run below decided something, and its record holds the report lines, the diagnosis and the fix. Timing is
-at the slow corner in functional mode with ideal clocks, scan flops, clock gates, derates and uncertainty.
-Overflow is the density overflow at the end of global placement, since nothing is routed yet. Hold is the
-worst hold slack with ideal clocks.
+at the slow corner in functional mode, with scan flops, clock gates, derates and uncertainty, and with ideal
+clocks up to placement. Overflow is the density overflow at the end of global placement up to placement and
+the overflow of global routing after it. Hold is the worst hold slack, with ideal clocks up to placement, at
+FF and SS after the clock tree, and in both modes at FF and SS once routed.
 
 .. list-table::
    :header-rows: 1
@@ -99,9 +100,48 @@ worst hold slack with ideal clocks.
      - not routed
      - 18,999
      - 43,187
+   * - `Placement regions for the plan's bands <placement_regions.rst>`_
+     - placement
+     - -27.6
+     - -261.5
+     - 34.2
+     - 0.096
+     - not routed
+     - 18,978
+     - 43,977
+   * - `Clock trees and the SRAM schedule <clock_tree.rst>`_
+     - clock tree
+     - 0.0
+     - 0.0
+     - 13.5
+     - not routed
+     - not routed
+     - 19,424
+     - 48,601
+   * - `First routed run <first_route.rst>`_
+     - routed, extracted
+     - 0.0
+     - 0.0
+     - 9.6
+     - 0
+     - 0
+     - 19,629
+     - 50,311
+   * - `Sign-off of the routed block <signoff.rst>`_
+     - sign-off
+     - +24.8
+     - 0.0
+     - +8.7
+     - 0
+     - 0
+     - 19,629
+     - 50,311
 
-Area counts standard cells, the taps once placed, and the 11,704 um2 of macros. Cells are placed standard
-cells without the taps, or the synthesized cells before placement.
+Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
+placed standard cells without the taps and fill, or the synthesized cells before placement.
 
 .. image:: place.png
    :alt: placed block with the eight parity SRAMs across the middle and the two register files in the south band
+
+.. image:: route.png
+   :alt: routed block with the signal wires on M2 to M7 over the bank row

@@ -1,7 +1,7 @@
 include = "signoff/ebro_xpe.limits.toml"
 design = "design.json"
-# the exception audit traces every port one by one on the extracted design, about 100 minutes at SS
-patience = 6
+# the exception audit traces each of about 1,500 ports one by one on the extracted design, about two hours at SS
+patience = 10
 related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]

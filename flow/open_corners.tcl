@@ -1,0 +1,6 @@
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $stage_input
+source $platform/setRC.tcl
+set_routing_layers -signal $lowest_signal_layer-$highest_signal_layer
+set_dont_use $dont_use_cells

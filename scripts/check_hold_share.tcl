@@ -1,0 +1,33 @@
+source flow/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/cts/ebro_xpe.def"}]
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_64x64.lef
+read_def $def
+
+# hold buffers are the cells that hold repair names hold*, against every standard cell but taps and fill
+set limit 8.0
+set scale [[ord::get_db_tech] getDbUnitsPerMicron]
+set cell_area 0.0
+set hold_area 0.0
+set hold_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {[$master getWidth] * [$master getHeight] / double($scale * $scale)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} {
+        set hold_area [expr {$hold_area + $area}]
+        incr hold_cells
+    }
+}
+set share [expr {100 * $hold_area / $cell_area}]
+set verdict [expr {$share < $limit ? "PASS" : "FAIL"}]
+puts [format "%s  hold_buffers  %d cells, %.1f of %.1f um2, %.2f%% of standard-cell area (limit under %.0f%%)" \
+    $verdict $hold_cells $hold_area $cell_area $share $limit]
+if {$verdict eq "FAIL"} {
+    error [format "check_hold_share: hold buffers take %.2f%% on %s" $share $def]
+}
