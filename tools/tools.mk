@@ -23,7 +23,9 @@ build/flow/synth/ebro_xpe.v: build/flow/synth/inputs.md5
 .PHONY: synth
 synth: build/flow/synth/ebro_xpe.v
 
-# equivalence of the stitched netlist after global placement with the RTL, in functional use
+# equivalence of the stitched netlist after global placement with the RTL, in functional use, or of another
+# netlist of the layout given as EQUIV_NETLIST
+EQUIV_NETLIST ?= build/flow/global/ebro_xpe.v
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY_SLOW := $(foreach vt,L R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
 	$(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeregfile_64x64.lib
@@ -35,7 +37,7 @@ equivalence: build/flow/global/ebro_xpe.odb build/flow/synth/ebro_xpe.v
 	gatesyn ref --top ebro_xpe $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
 		-o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-		build/flow/global/ebro_xpe.v > $(EQUIV_DIR)/in/net.v
+		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r build/flow/synth/stages $(EQUIV_DIR)/in/stages
 	python3 tools/eqcheck_job.py $(LIBERTY_SLOW) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PROVE) --config job.yaml > eqcheck.log 2>&1 || (tail -20 eqcheck.log; false)
