@@ -77,7 +77,8 @@ the verification chapter).
      - The cfg_clk tree is built to core_clk's mean latency. The integration
        notes allow 20 ps of phase error, which the constraints carry as
        inter-clock uncertainty.
-     - clock-tree run (later); constraints
+     - clock check after the tree and after routing (cfg_clk mean 0.6 ps
+       from core_clk's); constraints
    * - 8
      - Two ports writing one stripe make the first-page and last-page flags
        depend on the order between ports, and a relocation page can be lost.
@@ -102,7 +103,8 @@ the verification chapter).
      - An early pin is tapped from a tree node at least 30 ps before its
        planned latency and padded to land. Offsets are planned at SS and
        justified at the corner where they matter.
-     - clock-tree run with the schedule check (later)
+     - clock check after the tree and after routing (every SRAM pin within
+       12.2 ps of its -60 ps plan); hold-buffer check (6.17% of cell area)
    * - 11
      - The cfg and nand chains cannot balance with the core chains within
        2%.
@@ -115,7 +117,7 @@ the verification chapter).
        1 mW.
      - minor
      - The power grid is sized for the sum.
-     - power grid chapter; sign-off IR drop (later)
+     - power grid chapter; sign-off IR drop (2.30% on the routed design)
    * - 13
      - Steering-bus lengths, SRAM input count, band heights and read-return
        layers were misstated.

@@ -171,7 +171,9 @@ The die is a 3:2 rectangle with its long edges north and south, sized for
 registers plus the macro area (11,704 um2), over the core area.
 
 The eight parity SRAMs stand in one row across the middle of the core, in
-four face-to-face pairs. The even bank is mirrored (pins east) and the odd
+four face-to-face pairs, their lower edges 34.56 um above the core's, where
+the rows and the M4 tracks of the SRAM pins line up. That leaves a south band
+of 33.48 um and a north band of 32.64 um, halos included. The even bank is mirrored (pins east) and the odd
 bank is not (pins west), and a channel of at least 15 um between them holds
 both banks' pipelines. Pairs abut back to back with only a halo, covered by a
 placement blockage. The north band holds the ingress registers and reorder
@@ -217,9 +219,11 @@ planned amount: an early SRAM clock removes most of the hold buffering on the
 138 input pins of each SRAM (50 ps of hold each) and gives the SRAM output
 paths to the flush unit more time, at the cost of setup time on the steering
 bus. An early pin is tapped from a tree node at least 30 ps earlier than its
-planned latency and padded with delay cells to land. The schedule is fixed
-from placed timing and tabled here with each pin's justifying path once the
-clock tree is built.
+planned latency and padded with delay cells to land. The schedule, fixed
+from placed timing, puts all eight SRAM clock pins 60 ps ahead of the mean of
+the unscheduled sinks at SS, and no other sink is offset. The clock-trees
+chapter tables each pin's planned and achieved latency and the hold path at
+FF that justifies it.
 
 Power grid
 ----------
