@@ -135,7 +135,7 @@ cases of the protocol models chapter (Findings), named by their trace.
        Fails if either port stalls for fewer than 1,024 cycles in the
        conflict phase.
      - Ordering, Host and relocation write streams
-     - 8
+     - 8, 16
    * - ``banks``, contested stripe
      - With both slots free, both ports send two first-page beats of one new
        stripe in the same cycles (the host offsets 0 and 1, the relocation
@@ -200,7 +200,7 @@ cases of the protocol models chapter (Findings), named by their trace.
        the last line of each of those dies is allocated in the remaining
        group, and all lines clear.
      - Scheduler command and status, Release notices
-     - 1, 2, 3, models, every group closed
+     - 1, 2, 3, 15, 17, models, every group closed
    * - ``core_reset``
      - A 3-cycle core reset while a page is in egress (after 300 beats), with
        both ports and the scheduler busy, and a 6-cycle one while both ports
@@ -226,7 +226,7 @@ cases of the protocol models chapter (Findings), named by their trace.
        from offset 0 and must match. Relocation traffic must go on during
        the reset.
      - Resets of one domain alone, Parity egress
-     - 5
+     - 5, 14
    * - ``csr``
      - Reset values, unused addresses, writes to read-only registers, the
        port enables, two refused beats in one cycle (``STRIPE_ERRORS`` = 2),
@@ -236,7 +236,7 @@ cases of the protocol models chapter (Findings), named by their trace.
        alone must neither repeat nor invent a command, and a read offered
        during the core reset must wait for it to end.
      - Configuration registers, Resets of one domain alone
-     - 4, 6
+     - 4, 6, 18
    * - ``readret``
      - Core resets of 3, 9 and 4 cycles and a cfg and a nand reset, with
        the read-return check running throughout. Then the scan clock phase
