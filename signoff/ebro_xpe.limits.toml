@@ -89,3 +89,14 @@ output_ns = [0.0, 1.1]
 [[goal]]
 figure = "bench_page_cycles"
 max = 1024
+
+# outline at RTL freeze: 228.42 x 152.28 um, 54% starting utilization, 3:2 with the long edges north and south
+[[goal]]
+figure = "die_area_um2"
+max = 34800
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.499
+max = 1.501
