@@ -168,7 +168,13 @@ Floorplan
 
 The die is a 3:2 rectangle with its long edges north and south, sized for
 54% starting utilization: the synthesized standard-cell area with scan
-registers plus the macro area (11,704 um2), over the core area.
+registers plus the macro area (11,704 um2), over the core area. The core
+keeps 1.08 um (four rows) from the die on every side, its height is a whole
+number of rows and its width a whole number of sites. At RTL freeze this gave
+a die of 228.42 x 152.28 um (34,783.8 um2) and a core of 226.26 x 150.12 um,
+and the outline is frozen at these figures, so that a later synthesis moves
+only the starting utilization, which the floorplan check still reports and
+holds within a point of 54%.
 
 The eight parity SRAMs stand in one row across the middle of the core, in
 four face-to-face pairs, their lower edges 34.56 um above the core's, where

@@ -31,18 +31,15 @@ foreach inst [$block getInsts] {
     }
 }
 
-# die of 3:2 around a core for 54% utilization
-# the core keeps 1.08 um (four rows) from the die on every side. Its height is a whole number of rows and its
-# width a whole number of sites, and the die is exactly 1.5 times as wide as it is high.
+# frozen outline, the core four rows in from the die on every side
 set margin $core_margin
 set row_height 0.27
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
-set die_height [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_target))) / 3}]
 set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {1.5 * $die_height}]
-set core_width [expr {floor(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
+if {abs($core_height + 2 * $margin - $die_height) > 1e-6} {
+    error "floorplan: a die height of $die_height um is not a whole number of rows inside its margins"
+}
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

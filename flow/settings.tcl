@@ -1,4 +1,7 @@
 # floorplan
+# the outline is frozen at the figures derived for 54% starting utilization
+set die_width 228.42
+set die_height 152.28
 set core_utilization 0.54
 set core_margin 1.08
 set macro_halo 1.08

@@ -51,7 +51,8 @@ judge utilization [expr {abs($utilization - 100 * $core_utilization) <= 1.0 && $
 # outline
 set die [$block getDieArea]
 set ratio [expr {double([$die dx]) / [$die dy]}]
-judge outline [expr {abs($ratio - 1.5) < 0.002}] [format "die %.3f x %.3f um, ratio %.4f" [microns [$die dx]] [microns [$die dy]] $ratio]
+judge outline [expr {abs([microns [$die dx]] - $die_width) < 0.001 && abs([microns [$die dy]] - $die_height) < 0.001 && abs($ratio - 1.5) < 0.001}] \
+    [format "die %.3f x %.3f um, ratio %.4f (frozen %.2f x %.2f um)" [microns [$die dx]] [microns [$die dy]] $ratio $die_width $die_height]
 
 # macro row and orientations
 set banks {}
