@@ -2,6 +2,7 @@ set stage_input build/flow/place/ebro_xpe.odb
 source flow/open_corners.tcl
 read_sdc constraints/func.sdc
 source flow/skew_schedule.tcl
+source flow/schedule_tune.tcl
 set block [ord::get_db_block]
 set scale [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -172,12 +173,16 @@ dict for {pin offset} $skew_schedule {
     incr index
 }
 
-# the new loads move the mean a little, so every pin is landed twice
+# the new loads move the mean a little, so every pin is landed twice. Delay cells come within a step of the
+# plan, and the sizes of the leaf driver and the delay cells then take it the rest of the way.
 foreach pass {1 2} {
     set core_mean [clock_mean core_clk]
     dict for {pin leaf} $leaves {
         lassign $leaf driver location prefix
-        land [list latency $pin] [expr {$core_mean + [dict get $skew_schedule $pin]}] [get_full_name $driver]/A $location $prefix
+        set target [expr {$core_mean + [dict get $skew_schedule $pin]}]
+        land [list latency $pin] $target [get_full_name $driver]/A $location $prefix
+        tune [list latency $pin] $target [concat [get_full_name $driver] [lsearch -all -inline $scheduled_cells ${prefix}_*]] \
+            {estimate_parasitics -placement}
     }
 }
 dict for {pin leaf} $leaves {

@@ -1,6 +1,7 @@
 set stage_input build/flow/route/ebro_xpe.odb
 source flow/open_modes.tcl
 source flow/skew_schedule.tcl
+source flow/schedule_tune.tcl
 set block [ord::get_db_block]
 file mkdir build/flow/eco
 set def build/flow/eco/ebro_xpe.def
@@ -12,54 +13,43 @@ proc latency {pin} {
     return [expr {($early + $late) / 2}]
 }
 
-# delay cells of a schedule item swapped, one at a time, to the size that brings its latency nearest its
-# target, while that gains. Only smaller sizes are taken, which fit where the cell stands.
-proc trim {measure target cells} {
-    global delay_cells schedule_tolerance
-    set swapped {}
-    while {abs([{*}$measure] - $target) > $schedule_tolerance / 3.0} {
-        set error [expr {abs([{*}$measure] - $target)}]
-        set best ""
-        foreach cell $cells {
-            set master [get_property [get_cells $cell] ref_name]
-            foreach size [lrange $delay_cells [expr {[lsearch $delay_cells $master] + 1}] end] {
-                replace_cell [get_cells $cell] $size
-                set trial [expr {abs([{*}$measure] - $target)}]
-                if {$trial < $error} {
-                    set best [list $cell $size]
-                    set error $trial
-                }
-            }
-            replace_cell [get_cells $cell] $master
-        }
-        if {$best eq ""} break
-        replace_cell [get_cells [lindex $best 0]] [lindex $best 1]
-        lappend swapped [lindex $best 0]
-    }
-    return $swapped
-}
-
 # schedule against extracted wires
 # the placement estimate prices clock wires higher than extraction does, and the cfg_clk tree, which is
-# mostly delay cells, comes out late against core_clk once routed. Both are trimmed here.
-unset_dont_touch [get_cells {sram_delay_* cfg_delay_*}]
+# mostly delay cells, comes out late against core_clk once routed. Both are tuned here, each pin to within a
+# third of the tolerance, by sizes of its leaf driver and delay cells in either direction.
+unset_dont_touch [get_cells {sram_leaf_* sram_delay_* cfg_delay_*}]
 set core_mean [mean_clock_arrival core_clk SS]
-set changed [trim {mean_clock_arrival cfg_clk SS} $core_mean [lmap inst [get_cells cfg_delay_*] { get_full_name $inst }]]
-puts [format "eco: cfg_clk mean %.1f ps against core_clk %.1f ps, %d cells swapped" [mean_clock_arrival cfg_clk SS] $core_mean [llength $changed]]
+set changed [tune {mean_clock_arrival cfg_clk SS} $core_mean [lmap inst [get_cells cfg_delay_*] { get_full_name $inst }] {}]
+puts [format "eco: cfg_clk mean %.1f ps against core_clk %.1f ps, %d cells resized" [mean_clock_arrival cfg_clk SS] $core_mean [llength $changed]]
 set index 0
 dict for {pin offset} $skew_schedule {
-    set cells [lmap inst [get_cells -quiet sram_delay_${index}_*] { get_full_name $inst }]
-    set swapped [trim [list latency $pin] [expr {$core_mean + $offset}] $cells]
-    lappend changed {*}$swapped
-    puts [format "eco: %s at %.1f ps against a plan of %.1f, %d cells swapped" $pin [latency $pin] [expr {$core_mean + $offset}] [llength $swapped]]
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    set cells [concat [get_full_name [get_cells -of_objects $driver]] [lmap inst [get_cells -quiet sram_delay_${index}_*] { get_full_name $inst }]]
+    set target [expr {$core_mean + $offset}]
+    set resized [tune [list latency $pin] $target $cells {}]
+    lappend changed {*}$resized
+    set error [expr {[latency $pin] - $target}]
+    puts [format "eco: %s at %.1f ps against a plan of %.1f, off by %+.1f ps, %d cells resized" $pin [latency $pin] $target $error [llength $resized]]
+    if {abs($error) > $schedule_tolerance / 3.0} {
+        puts "eco: $pin stays more than [expr {$schedule_tolerance / 3.0}] ps off its plan"
+    }
     incr index
 }
 
-set_dont_touch [get_cells {sram_delay_* cfg_delay_*}]
+set_dont_touch [get_cells {sram_leaf_* sram_delay_* cfg_delay_*}]
 
-# wires of every net on a changed cell are routed again
+# wires of every net on a resized cell, and on any cell that legalization moved, are routed again
+set places {}
+foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+}
 global_route -start_incremental
 detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+        lappend changed [$inst getName]
+    }
+}
 set nets {}
 foreach name [lsort -unique $changed] {
     foreach iterm [[$block findInst $name] getITerms] {

@@ -18,9 +18,9 @@ INPUTS_scan = flow/scan_swap.tcl $(FLOW_COMMON) build/flow/grid/ebro_xpe.def
 INPUTS_global = flow/global_place.tcl flow/regions.tcl flow/scan_stitch.tcl $(FLOW_COMMON) build/flow/scan/ebro_xpe.def
 INPUTS_place = flow/place.tcl $(FLOW_COMMON) build/flow/global/ebro_xpe.def
 FLOW_CORNERS := flow/corners.tcl flow/open_corners.tcl
-INPUTS_cts = flow/cts.tcl flow/skew_schedule.tcl $(wildcard tools/hooks/cts.tcl) $(FLOW_CORNERS) $(FLOW_COMMON) build/flow/place/ebro_xpe.def
+INPUTS_cts = flow/cts.tcl flow/skew_schedule.tcl flow/schedule_tune.tcl $(wildcard tools/hooks/cts.tcl) $(FLOW_CORNERS) $(FLOW_COMMON) build/flow/place/ebro_xpe.def
 INPUTS_route = flow/route.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) build/flow/cts/ebro_xpe.def
-INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/skew_schedule.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) \
+INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/skew_schedule.tcl flow/schedule_tune.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) \
 	build/flow/route/ebro_xpe.def
 INPUTS_final = flow/final.tcl flow/extract.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) build/flow/eco/ebro_xpe.def
 
