@@ -47,6 +47,20 @@ build/handoff/ebro_xpe_%.lib: build/handoff/work/%.md5
 build/handoff/ebro_xpe_%.spef: build/handoff/ebro_xpe_%.lib
 	@test -f $@
 
+# skew schedule, one session a corner for the slow and fast timing, then one table
+HANDOFF_INPUTS_schedule_SS = flow/schedule_view.tcl flow/extract.tcl flow/skew_schedule.tcl constraints/func.sdc \
+	build/flow/final/ebro_xpe.odb
+HANDOFF_INPUTS_schedule_FF = $(HANDOFF_INPUTS_schedule_SS)
+
+build/handoff/work/schedule_SS.md5 build/handoff/work/schedule_FF.md5: build/flow/final/ebro_xpe.odb
+
+build/handoff/work/schedule_%.csv: build/handoff/work/schedule_%.md5
+	HANDOFF_CORNER=$* $(PLACE_ROUTE) flow/schedule_view.tcl > build/handoff/work/schedule_$*.log 2>&1 || (tail -20 build/handoff/work/schedule_$*.log; false)
+	@grep "^schedule" build/handoff/work/schedule_$*.log
+
+build/handoff/ebro_xpe_schedule.csv: flow/schedule_merge.tcl build/handoff/work/schedule_SS.csv build/handoff/work/schedule_FF.csv
+	tclsh $^ $@
+
 # each view read back, the abstract by OpenROAD with the kit's technology and each timing view by OpenSTA
 HANDOFF_INPUTS_lef_check = flow/handoff_lef_check.tcl build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v
 $(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_INPUTS_lib_check_$(corner) = flow/handoff_lib_check.tcl \
@@ -66,7 +80,7 @@ build/handoff/work/lib_check_%.log: build/handoff/work/lib_check_%.md5
 	@grep "^handoff" $@
 
 HANDOFF_VIEWS := build/handoff/ebro_xpe.gds build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v \
-	build/handoff/func.sdc build/handoff/shift.sdc \
+	build/handoff/func.sdc build/handoff/shift.sdc build/handoff/ebro_xpe_schedule.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),build/handoff/ebro_xpe_$(corner).lib build/handoff/ebro_xpe_$(corner).spef)
 
 .PHONY: handoff
