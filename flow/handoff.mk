@@ -10,16 +10,20 @@ build/handoff/work/%.md5: FORCE
 FORCE:
 
 # copies of the routed design and the constraints
+HANDOFF_INPUTS_odb = build/flow/final/ebro_xpe.odb
+HANDOFF_INPUTS_def = build/flow/final/ebro_xpe.def
 HANDOFF_INPUTS_gds = build/flow/final/ebro_xpe.gds
 HANDOFF_INPUTS_netlist = build/flow/final/ebro_xpe.v
 HANDOFF_INPUTS_sdc = constraints/func.sdc constraints/shift.sdc
 
+build/handoff/work/odb.md5: build/flow/final/ebro_xpe.odb
+build/handoff/work/def.md5: build/flow/final/ebro_xpe.def
 build/handoff/work/gds.md5: build/flow/final/ebro_xpe.gds
 build/handoff/work/netlist.md5: build/flow/final/ebro_xpe.odb
 build/handoff/work/sdc.md5: constraints/func.sdc constraints/shift.sdc
 
-build/handoff/ebro_xpe.gds: build/handoff/work/gds.md5
-	cp build/flow/final/ebro_xpe.gds $@
+build/handoff/ebro_xpe.odb build/handoff/ebro_xpe.def build/handoff/ebro_xpe.gds: build/handoff/ebro_xpe.%: build/handoff/work/%.md5
+	cp build/flow/final/ebro_xpe.$* $@
 
 build/handoff/ebro_xpe.v: build/handoff/work/netlist.md5
 	cp build/flow/final/ebro_xpe.v $@
@@ -79,8 +83,9 @@ build/handoff/work/lib_check_%.log: build/handoff/work/lib_check_%.md5
 	@mv $@.new $@
 	@grep "^handoff" $@
 
-HANDOFF_VIEWS := build/handoff/ebro_xpe.gds build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v \
-	build/handoff/func.sdc build/handoff/shift.sdc build/handoff/ebro_xpe_schedule.csv \
+HANDOFF_VIEWS := build/handoff/ebro_xpe.odb build/handoff/ebro_xpe.def build/handoff/ebro_xpe.gds \
+	build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v build/handoff/func.sdc build/handoff/shift.sdc \
+	build/handoff/ebro_xpe_schedule.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),build/handoff/ebro_xpe_$(corner).lib build/handoff/ebro_xpe_$(corner).spef)
 
 .PHONY: handoff
