@@ -65,6 +65,15 @@ build/handoff/work/schedule_%.csv: build/handoff/work/schedule_%.md5
 build/handoff/ebro_xpe_schedule.csv: flow/schedule_merge.tcl build/handoff/work/schedule_SS.csv build/handoff/work/schedule_FF.csv
 	tclsh $^ $@
 
+# scan chains traced through the routed netlist
+HANDOFF_INPUTS_scan = scripts/scan_chains.py build/flow/final/ebro_xpe.v
+
+build/handoff/work/scan.md5: build/flow/final/ebro_xpe.odb
+
+build/handoff/ebro_xpe_scan.csv: build/handoff/work/scan.md5
+	python3 scripts/scan_chains.py build/flow/final/ebro_xpe.v build/handoff/work/chains.txt build/handoff/work/chains.svh $@.new
+	@mv $@.new $@
+
 # each view read back, the abstract by OpenROAD with the kit's technology and each timing view by OpenSTA
 HANDOFF_INPUTS_lef_check = flow/handoff_lef_check.tcl build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v
 $(foreach corner,$(HANDOFF_CORNERS),$(eval HANDOFF_INPUTS_lib_check_$(corner) = flow/handoff_lib_check.tcl \
@@ -85,7 +94,7 @@ build/handoff/work/lib_check_%.log: build/handoff/work/lib_check_%.md5
 
 HANDOFF_VIEWS := build/handoff/ebro_xpe.odb build/handoff/ebro_xpe.def build/handoff/ebro_xpe.gds \
 	build/handoff/ebro_xpe.lef build/handoff/ebro_xpe.v build/handoff/func.sdc build/handoff/shift.sdc \
-	build/handoff/ebro_xpe_schedule.csv \
+	build/handoff/ebro_xpe_schedule.csv build/handoff/ebro_xpe_scan.csv \
 	$(foreach corner,$(HANDOFF_CORNERS),build/handoff/ebro_xpe_$(corner).lib build/handoff/ebro_xpe_$(corner).spef)
 
 .PHONY: handoff

@@ -26,16 +26,18 @@ def read_netlist(path):
 
 def main():
     netlist, listing, include = sys.argv[1:4]
+    order_file = sys.argv[4] if len(sys.argv) > 4 else None
     instances = read_netlist(netlist)
     sinks = defaultdict(list)
     for cell, name, pins in instances:
         if SCAN_FLOP.match(cell):
-            sinks[pins.get("SI", "")].append(("flop", name, pins.get("QN", "")))
+            sinks[pins.get("SI", "")].append(("flop", name.lstrip("\\"), pins.get("QN", "")))
         elif PASS_THROUGH.match(cell) and "A" in pins and "Y" in pins:
             sinks[pins["A"]].append(("invert" if INVERTING.match(cell) else "buffer", name, pins["Y"]))
 
     lengths = []
     inversions = []
+    orders = []
     faults = []
     for chain in range(CHAINS):
         net = f"scan_in[{chain}]"
@@ -43,6 +45,7 @@ def main():
         flops = 0
         inverted = 0
         seen = set()
+        order = []
         while net != end:
             # follow buffers and inverters to the next flop or to the chain output
             frontier = [(net, 0)]
@@ -50,20 +53,21 @@ def main():
             while frontier:
                 current, parity = frontier.pop()
                 if current == end:
-                    found.append(("end", current, parity))
+                    found.append(("end", current, parity, None))
                     continue
                 for kind, name, output in sinks.get(current, []):
                     if kind == "flop":
-                        found.append(("flop", output, parity))
+                        found.append(("flop", output, parity, name))
                     elif output not in seen:
                         seen.add(output)
                         frontier.append((output, parity ^ (kind == "invert")))
             if len(found) != 1:
                 faults.append(f"chain {chain}: {len(found)} successors after {flops} flops (net {net})")
                 break
-            kind, net, parity = found[0]
+            kind, net, parity, name = found[0]
             inverted ^= parity
             if kind == "flop":
+                order.append((name, inverted))
                 flops += 1
                 inverted ^= 1
                 if net in seen:
@@ -72,6 +76,7 @@ def main():
                 seen.add(net)
         lengths.append(flops)
         inversions.append(inverted)
+        orders.append(order)
 
     with open(listing, "w") as out:
         for chain in range(CHAINS):
@@ -79,6 +84,13 @@ def main():
     with open(include, "w") as out:
         out.write("localparam int CHAIN_LENGTH [16] = '{%s};\n" % ", ".join(map(str, lengths)))
         out.write("localparam bit CHAIN_INVERTED [16] = '{%s};\n" % ", ".join(map(str, inversions)))
+    if order_file:
+        # shift order from scan_in, and whether the bit shifted in reaches the register's scan input inverted
+        with open(order_file, "w") as out:
+            out.write("chain,scan_in,scan_out,length,position,register,inverted\n")
+            for chain in range(CHAINS):
+                for position, (name, inverted) in enumerate(orders[chain], 1):
+                    out.write(f"{chain},scan_in[{chain}],scan_out[{chain}],{lengths[chain]},{position},{name},{inverted}\n")
     for fault in faults:
         print(fault)
     total = sum(1 for cell, name, pins in instances if SCAN_FLOP.match(cell))
