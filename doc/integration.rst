@@ -88,3 +88,24 @@ Power
 The block's grid continues the top's M8 and M9 straps at the top's pitch.
 The block's share of the static IR-drop budget is given in the power-grid
 chapter, and the top's own drop adds to it.
+
+Antennas
+--------
+
+The block's abstract carries no antenna data. The abstract writer has no
+option for it, and the kit's LEF gives no gate or diffusion area for any cell
+and no antenna rule for any layer, so there is nothing to carry. An antenna
+check of the top against the abstract therefore sees no gate behind the
+block's input pins.
+
+Of the 868 signal inputs, 793 reach cells inside the block and 75 are unread.
+Each reaches at most six cell inputs, mostly a BUFx2 to BUFx4 port buffer,
+and none reaches a diode, a cell output or a macro pin, so the block adds gate
+area to a top net and no diffusion.
+
+The top must check the nets that end at the block's input pins flat. It reads
+the routed DEF from the hand-off views in place of the abstract, so that each
+net is counted from the top's driver through the pin to the block's gates,
+and applies the antenna rules that the top signs off with. A violation must be
+mended on the top's side, with a jumper to a higher layer or a diode next to the
+pin, because the block's wires are frozen.
