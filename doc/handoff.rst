@@ -14,27 +14,53 @@ Views
    * - File
      - Use at the top
      - How it is made
+     - What it leaves out
+   * - ``ebro_xpe.odb``
+     - the routed database, for an ECO or a flat run in the place-and-route tool
+     - copy of the final stage's database
+     - the constraints, and it is read only by the place-and-route tool
+   * - ``ebro_xpe.def``
+     - the routed design for the open tools, flat antenna and timing checks of the top
+     - copy of the final stage's DEF
+     - the constraints, and the cells and macros, which come from the kit's LEF
    * - ``ebro_xpe.gds``
      - layout merge for tape-out
      - copy of the final stage's GDS
+     - the macros' layout, since they stand as their LEF outlines and pins
    * - ``ebro_xpe.lef``
      - floorplan, placement and routing
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database (``flow/handoff.tcl``)
+     - antenna data and every shape inside the block
    * - ``ebro_xpe_SS.lib``, ``ebro_xpe_TT.lib``, ``ebro_xpe_FF.lib``
      - timing and synthesis of the top
      - ``write_timing_model``, one layout session a corner (``flow/handoff_corner.tcl``)
+     - derates, exceptions given with ``-through`` or ``-to``, the scan shift mode, and the macros'
+       own corners, as the macros' views are typical only
    * - ``ebro_xpe_SS.spef``, ``ebro_xpe_TT.spef``, ``ebro_xpe_FF.spef``
      - flat timing of the top with the netlist
      - extracted in the same session by ``flow/extract.tcl``, as the final stage extracts
+     - corner-dependent wires, since the kit has one set of extraction rules
    * - ``ebro_xpe.v``
      - flat timing, gate-level simulation and equivalence
      - copy of the final stage's netlist, which is written before fill, so it holds the tap cells and no
        filler cells
+     - the filler cells
    * - ``func.sdc``, ``shift.sdc``
      - the block's own constraints in functional use and scan shift
      - copies of ``constraints/``
+     - the port-budget procedures that both source from the sign-off command
+   * - ``ebro_xpe_schedule.csv``
+     - the skew schedule, for clock planning and hold review at the top
+     - one layout session at SS and one at FF (``flow/schedule_view.tcl``), joined by
+       ``flow/schedule_merge.tcl``
+     - every sink that is not scheduled, and the macros' own corners
+   * - ``ebro_xpe_scan.csv``
+     - scan chains, for test integration and pattern mapping
+     - ``scripts/scan_chains.py`` on the final stage's netlist
+     - the scan enable and clock, which are ``scan_en`` and ``scan_clk`` for every chain
 
-The two macro types have no drawn layout in the kit, so they stand in the GDS as their LEF outlines and pins.
+The abstract writer cannot carry antenna data, and the kit's LEF has none to carry. How the top checks the
+block's input pins is given under Antennas in the integration notes.
 
 Abstract
 --------
@@ -43,8 +69,7 @@ Every layer that the block uses is closed over the whole outline, and only the p
 stand on the north, south and west edges on M4 to M7, where the pin-order script puts them. VDD and VSS are
 the block's M9 straps, which continue the top's grid at its pitch (see the power-grid chapter). M8 and M9 are
 closed as well, so the top routes nothing across the block and reaches its supply only through the M9 pin
-shapes. The implant layers of the LVT and RVT cells also appear as obstructions. The abstract carries no antenna
-data, so an antenna check at the top does not see the gates behind the block's input pins.
+shapes. The implant layers of the LVT and RVT cells also appear as obstructions.
 
 Timing views
 ------------
@@ -100,16 +125,148 @@ The kit has one set of extraction rules, so the three SPEF files hold the same e
 corners do. In the run below every one of the 52,354 nets had the same total capacitance in all three files,
 and the files differed only in how a few nets were split into nodes.
 
+Skew schedule
+-------------
+
+The schedule is written from the final database with extracted wires and the functional constraints, derates
+included, in one session that loads only the SS libraries and one that loads only the FF libraries. Each
+session measures the unscheduled mean over the ``core_clk`` registers and the latency of every pin of the
+plan in ``flow/skew_schedule.tcl``, both midway between the early and the late arrival, as the clock check
+measures them. A small step then joins the two corners into one row a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns
+     - Content (ps)
+   * - ``pin``, ``planned_offset_ps``, ``planned_latency_ss_ps``
+     - the clock pin, its offset in the plan, and the SS mean plus that offset
+   * - ``latency_ss_ps``, ``offset_ss_ps``, ``offset_ss_from_plan_ps``
+     - the latency at SS, its offset from the SS mean, and that offset less the plan
+   * - ``latency_ff_ps``, ``offset_ff_ps``
+     - the latency at FF and its offset from the FF mean
+   * - ``hold_in_ff_*``
+     - the justifying path, the worst hold path into the macro's inputs at FF
+   * - ``setup_in_ss_*``
+     - the worst setup path into the macro's inputs at SS, which the offset costs
+   * - ``hold_out_ff_*``
+     - the worst hold path from the macro's outputs at FF, which the offset also costs
+
+Each path has its start point, its end point, its slack as built and its slack with the pin at the
+unscheduled mean. The plan is stated at SS only, so only the SS offset is compared with it. The slack at the
+mean is the built slack moved by the pin's offset at the same corner, the capture clock later for paths
+into the macro and the launch later for paths out of it. Every path into or out of one macro shares its clock
+pin, so the worst path at the mean is the same path. Setting the pin's latency to the mean with
+``set_clock_latency`` was tried instead, but it makes the pin an ideal clock, which drops the pin's derate and
+the reconvergence credit. On bank 3 it gave -0.4 ps where the shift gives +1.8 ps.
+
+On the routed database named under Checks, the run gave an SS mean of 305.0 ps and an FF mean of 185.7 ps over
+10,742 registers, the SS figures equal to those of the routed clock check. Banks are those of
+``g_bank[N].u_bank.u_sram.u_macro/clk``, every plan is -60 ps, and each hold path into a bank starts at a
+``beat_row`` register of that bank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Offset at SS (from plan)
+     - Offset at FF
+     - Hold into inputs at FF, built (at mean)
+     - Setup into inputs at SS, built (at mean)
+     - Hold from outputs at FF, built (at mean)
+   * - 0
+     - -65.8 (-5.8)
+     - -42.0
+     - 52.5 (10.5)
+     - 186.3 (252.1)
+     - 166.6 (208.6)
+   * - 1
+     - -65.3 (-5.3)
+     - -41.6
+     - 50.0 (8.4)
+     - 186.7 (251.9)
+     - 174.4 (216.0)
+   * - 2
+     - -49.8 (+10.2)
+     - -34.6
+     - 40.0 (5.4)
+     - 205.6 (255.4)
+     - 169.7 (204.3)
+   * - 3
+     - -47.8 (+12.2)
+     - -33.5
+     - 35.3 (1.8)
+     - 270.4 (318.2)
+     - 168.4 (201.9)
+   * - 4
+     - -67.3 (-7.3)
+     - -42.6
+     - 46.2 (3.5)
+     - 170.7 (238.1)
+     - 165.9 (208.6)
+   * - 5
+     - -64.8 (-4.8)
+     - -39.5
+     - 41.3 (1.7)
+     - 228.7 (293.4)
+     - 166.0 (205.5)
+   * - 6
+     - -61.9 (-1.9)
+     - -36.8
+     - 41.9 (5.1)
+     - 217.5 (279.4)
+     - 174.2 (211.0)
+   * - 7
+     - -61.0 (-1.0)
+     - -36.0
+     - 51.6 (15.5)
+     - 209.7 (270.8)
+     - 176.6 (212.6)
+
+The offsets buy 34 to 43 ps of hold into the SRAM inputs at FF, where the same netlist at the mean would keep
+only 1.7 to 15.5 ps. They cost 48 to 67 ps of setup into the inputs at SS and 34 to 43 ps of hold from the
+outputs at FF, which keep 170.7 ps and 165.9 ps or more. The macros' views are typical only, so every slack
+through a macro is an estimate.
+
+Scan chains
+-----------
+
+The chains are traced through the final stage's netlist by ``scripts/scan_chains.py``, the same code that
+the scan shift check runs, and every chain is followed from its ``scan_in`` bit through buffers, inverters
+and scan registers to its ``scan_out`` bit. The view has one row a register, with the chain, its two ports,
+its length, the register's position (1 is the register nearest ``scan_in``), the register's instance name,
+and whether a bit at ``scan_in`` reaches the register's scan input inverted. The script fails when a chain
+branches, loops or stops, or when a scan register is on no chain. Every chain shifts on ``scan_clk`` with
+``scan_en`` high and ``test_mode`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Length
+   * - 0 to 13
+     - the ``core_clk`` domain, balanced
+     - 766 to 774
+   * - 14
+     - the ``cfg_clk`` domain
+     - 43
+   * - 15
+     - the ``nand_clk`` domain
+     - 175
+
+The 16 chains hold 10,960 registers, every scan register of the netlist.
+
 Checks
 ------
 
-Each view is read back by ``make handoff``. The abstract is read by OpenROAD in a fresh session with the
-kit's technology LEF, and its pins are compared with the ports of the netlist. The check fails on a port
-without a pin, a pin without a shape, a signal pin off M4 to M7, a missing supply pin, or an open layer
-among M1 to M7. Each timing view is read alone by OpenSTA, which reports the arc from ``core_clk`` to
-``readret_out_data[0]`` at the constraints' load of 4 fF. The corner's session records the arrival at the same
-port in the routed design, with the same load and without derates, and the check fails when either end of
-the arc is more than 1 ps away from it.
+Each timing view and the abstract are read back by ``make handoff``. The abstract is read by OpenROAD in a
+fresh session with the kit's technology LEF, and its pins are compared with the ports of the netlist. The
+check fails on a port without a pin, a pin without a shape, a signal pin off M4 to M7, a missing supply pin,
+or an open layer among M1 to M7. Each timing view is read alone by OpenSTA, which reports the arc from
+``core_clk`` to ``readret_out_data[0]`` at the constraints' load of 4 fF. The corner's session records the
+arrival at the same port in the routed design, with the same load and without derates, and the check fails
+when either end of the arc is more than 1 ps away from it.
 
 The figures below come from the routed database of the run recorded as First routed run, whose
 ``ebro_xpe.odb`` has the MD5 sum ``62f4cb0db8c320b086ee3a0a48623258``.
@@ -179,8 +336,11 @@ that reads them needs those procedures or must replace the outside delays with i
 Not checked
 -----------
 
-No top was placed, routed or timed with these views, and they were read only by OpenROAD and OpenSTA. Of
-each timing view, only the one arc above was compared with the routed design, and the setup and hold checks
-at the inputs were not compared. The GDS was compared byte for byte with the final stage's, and its DRC and
-LVS are left to sign-off. Each SPEF file was read back only by the session that wrote it. Whether the
-database that the views come from is signed off is stated in the README.
+No top was placed, routed or timed with these views, and they were read only by OpenROAD and OpenSTA. Of each
+timing view, only the one arc above was compared with the routed design, and the setup and hold checks at the
+inputs were not compared. The GDS was compared byte for byte with the final stage's, and its DRC and LVS are
+left to sign-off. Each SPEF file was read back only by the session that wrote it. The database and DEF copies
+were compared with the final stage's by MD5 sum only. The schedule is not read back, and its SS latencies were
+compared by hand with the routed clock check, which stays the judge of the schedule. The scan view is not
+simulated, but the scan shift check traces the same chains with the same code before it shifts through them.
+Whether the database that the views come from is signed off is stated in the README.
