@@ -138,7 +138,7 @@ measures them. A small step then joins the two corners into one row a pin.
    :header-rows: 1
 
    * - Columns
-     - Content (ps)
+     - Content, times in ps
    * - ``pin``, ``planned_offset_ps``, ``planned_latency_ss_ps``
      - the clock pin, its offset in the plan, and the SS mean plus that offset
    * - ``latency_ss_ps``, ``offset_ss_ps``, ``offset_ss_from_plan_ps``
@@ -225,7 +225,7 @@ On the routed database named under Checks, the run gave an SS mean of 305.0 ps a
 
 The offsets buy 34 to 43 ps of hold into the SRAM inputs at FF, where the same netlist at the mean would keep
 only 1.7 to 15.5 ps. They cost 48 to 67 ps of setup into the inputs at SS and 34 to 43 ps of hold from the
-outputs at FF, which keep 170.7 ps and 165.9 ps or more. The macros' views are typical only, so every slack
+outputs at FF, which keep at least 170.7 ps and 165.9 ps. The macros' views are typical only, so every slack
 through a macro is an estimate.
 
 Scan chains
