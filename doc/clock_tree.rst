@@ -45,7 +45,7 @@ build and routed on M4 to M7 with the builder's non-default rule on the upper le
 
 The SRAM clock pins are not left to the tree builder, which would put them on a tree of their own. They
 are taken off before the build and each is hung on the register tree afterwards through a leaf driver
-(BUFx6f) of its own, placed beside the pin, because the pin loads 25 fF. The regfile write clocks stay on
+(BUFx3 to BUFx16f, sized to land the pin) of its own, placed beside the pin, because the pin loads 25 fF. The regfile write clocks stay on
 the tree.
 
 Latency
@@ -80,7 +80,7 @@ arrival, as the port budgets count it. The unscheduled mean is the mean over the
 
 The placement estimate prices clock wires higher than extraction does. The ``core_clk`` tree, mostly wire,
 comes out 20 ps earlier once routed, while the ``cfg_clk`` tree, mostly delay cells at its root, moves less.
-The trim after routing therefore swaps one ``cfg_clk`` delay cell to a smaller size.
+The trim after routing therefore sizes the ``cfg_clk`` delay cells again against extracted wires.
 
 Skew schedule
 -------------
@@ -166,8 +166,12 @@ Building the schedule
 Each early pin is tapped from the tree net that passes nearest the pin among those whose driver is at
 least 30 ps ahead of the planned latency. The leaf driver is inserted with ``insert_buffer -load_pins`` on
 the pin alone, and delay cells go in ahead of it, one at a time, each of the size that brings the pin
-nearest its plan, until the pin lands within 5 ps. The new loads move the mean a little, so every pin is
-landed twice. The ``cfg_clk`` tree is brought to the ``core_clk`` mean the same way, with delay cells
+nearest its plan, until a further cell would miss by more. The delay cells are steps of 15 to 30 ps, so
+the leaf driver and the delay cells are then sized in turn, in either direction, to the size that brings
+the pin nearest its plan. The leaf driver moves a pin by 2 to 5 ps a size between BUFx3 and BUFx16f, which
+lands it within 5 ps. The new loads move the mean a little, so every pin is landed twice. After routing,
+the same sizing runs again against extracted wires, with BUFx3 and BUFx4f added to the delay cells' sizes,
+and every net of a resized cell, or of a cell that legalization moved, is routed again. The ``cfg_clk`` tree is brought to the ``core_clk`` mean the same way, with delay cells
 between its mux and its root buffer. The schedule is built ahead of timing repair, and its cells are kept
 from every later repair.
 
