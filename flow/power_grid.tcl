@@ -32,6 +32,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo 1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# register files
+# a register file is narrower than two pitches of the core mesh, so it would meet one or two M5 straps of each
+# net and feed its whole current through their few M5 to M6 cuts. Its own straps on M5 and M7 take it to the
+# M6 mesh and the M8 straps from every part of its pins.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo 1.08
+add_pdn_stripe -grid regfiles -layer M5 -width 0.216 -spacing 0.096 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch 0.114
+
 pdngen
 
 foreach net {VDD VSS} {
