@@ -50,6 +50,38 @@ M3 and M4 carry no straps. M4 holds the supply pins of both macro types, which r
 pitch of 0.768 um for each net, and the M5 straps that pass over a macro are joined to them. Signals use M2
 to M7, so the M8 and M9 straps share no layer with routing.
 
+The two register files have straps of their own, which replace the mesh over each of them and 0.3 um
+around it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+     - Joined to
+   * - M5
+     - vertical
+     - 0.216
+     - 1.08
+     - the M4 pins and the M6 mesh
+   * - M7
+     - vertical
+     - 0.544
+     - 2.16
+     - the M6 mesh and the M8 straps
+
+A register file is 8.36 um wide, less than two pitches of the mesh, so the mesh alone crosses it with one or
+two M5 straps of each net. Its straps take 40% of the M5 tracks and half of the M7 tracks over the two
+register files, which is 1.4% of the core, and leave the mesh elsewhere as it is. The margin of 0.3 um
+is kept below the placement halo, because at 1.08 um the register file grid cut the mesh's M7 strap over
+the rows between the two register files out of the south band.
+
+Those rows are 3.8 um long and met the mesh's M5 only at their east end. One more pair of M5 straps of the
+mesh's width runs 0.3 um inside their west end, over the whole height of the core, so no cell there is more
+than 1.5 um of rail from an M5 strap.
+
 The vias between M6 and M7 are cut at a pitch of 0.078 um, and those between M7 and M8 and between M8 and
 M9 at 0.114 um. At the default pitch the cuts of the M6 to M7 vias stand 34 nm apart, under the 45 nm that
 the V6 spacing rule needs.
@@ -60,8 +92,38 @@ Current
 The grid is sized for 110 mW at 0.7 V, the top of the block's estimate, which is 157 mA on each net. Of
 this, 56 mW are the macros as the sign-off command counts them (5.8 mW for each of the eight SRAMs and
 4.8 mW for each of the two register files, its added power included). Spread over the core of 33,840 um2
-the mean density is 4.64 uA/um2. An SRAM draws 5.9 uA/um2 over its own area, which is the densest part of the
-block.
+the mean density is 4.64 uA/um2. An SRAM draws 5.9 uA/um2 over its own area.
+
+The workload's power on the routed block places the densest current elsewhere. Each register file draws
+4.93 mW with its added power, 7.0 mA on 234 um2, which is 30 uA/um2 and five times an SRAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the core
+     - Power (mW)
+     - Area (um2)
+     - Density (uA/um2)
+   * - South band, 33.48 um high
+     - 16.96
+     - 7,575
+     - 3.20
+   * - South band without the register files
+     - 7.10
+     - 7,107
+     - 1.43
+   * - Each register file
+     - 4.93
+     - 234
+     - 30.1
+   * - Bank row, SRAMs included
+     - 49.83
+     - 19,006
+     - 3.75
+   * - North band
+     - 5.28
+     - 7,385
+     - 1.02
 
 Drop budget
 -----------
@@ -140,33 +202,78 @@ the limit, so feeding the block along the whole of each M9 strap stands for the 
 block edge. The figures above are estimates from the wire tables. The sign-off IR check measures the drop on
 the routed block at the power that its workload gives.
 
+Register files
+--------------
+
+The table above holds for the mean density and for an SRAM. At a register file the current of one small
+area must pass the vias between M4 and M7, so the number of cuts sets the drop there. The mesh alone gave
+the west register file (``u_egress_fifo.u_high``) two M5 straps of each net and the east one
+(``u_egress_fifo.u_low``) one. The figures below are for the VDD pin of the east register file at 7.0 mA,
+with the cut resistances above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Mesh alone
+     - Own straps
+     - Drop, mesh alone (mV)
+     - Drop, own straps (mV)
+   * - Vias M4 to M5
+     - 18 of two cuts
+     - 144 of two cuts
+     - 2.3
+     - 0.3
+   * - Vias M5 to M6
+     - 5 of two cuts
+     - 40 of four cuts
+     - 8.3
+     - 0.5
+   * - Vias M6 to M7
+     - 5 of 28 cuts
+     - 20 of 28 cuts
+     - 0.4
+     - 0.1
+   * - M7 straps over the register file
+     - at most one of each net
+     - four of each net
+     -
+     -
+
+The sign-off IR check saw 6.1 mA of the 7.0 mA pass the five vias from M5 to M6, and 1.5 mA in the worst of
+them. Without M7 straps over it the register file also fed the M6 mesh sideways to M7 straps up to 6.6 um
+away. In the rows between the register files a buffer of the core clock tree drew 30 uA along
+3.4 um of rail to the one M5 strap, which is about 2 mV on its own.
+
 Measured drop
 -------------
 
-The sign-off IR check on the routed block, at the 72.1 mW that its workload gives at TT with the macros'
-added power, fed over every M9 pin shape with ideal supplies, found the following.
+The sign-off IR check runs on the routed block at the 72 mW that its workload gives at TT with the macros'
+added power, fed over every M9 pin shape with ideal supplies.
 
 .. list-table::
    :header-rows: 1
 
    * - Net
-     - Worst drop
+     - Mesh alone
+     - With the register file and channel straps
      - Share of 0.7 V
      - Mean drop
      - Worst place
    * - VDD
      - 16.1 mV
-     - 2.30%
-     - 1.8 mV
-     - the VDD pin of the register file ``u_egress_fifo.u_low``
+     - 6.1 mV
+     - 0.87%
+     - 1.7 mV
+     - the VDD pin of the register file ``u_egress_fifo.u_high``
    * - VSS
      - 13.0 mV
-     - 1.86%
-     - 1.5 mV
-     - the south band under the register files
+     - 5.0 mV
+     - 0.72%
+     - 1.4 mV
+     - the VSS pin of the register file ``u_egress_fifo.u_low``
 
-Both nets pass the 3% limit, but the worst drop is twice the 7 mV that the block was designed for, and it
-lies at the register files and the bottom rows of the south band, where the mean density of the estimate
-does not hold. The budget split with the controller's grid (7 mV here, 14 mV above) is therefore not met
-there, and the M8 straps near the south edge and the register files' supply pins are the first places to
-strengthen.
+With the mesh alone the worst drop was at the register files and twice the block's share. Their own straps
+and the channel straps bring both nets within the 7 mV of the block, so the split of the 21 mV limit holds
+as designed, with 14 mV left to the controller's grid. The worst drop is still at the register files, where
+the cuts and straps between M4 and M8 take most of it.
