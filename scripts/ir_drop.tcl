@@ -3,8 +3,8 @@ source flow/libraries.tcl
 read_db $::env(IR_DB)
 source $platform/setRC.tcl
 
-# the kit gives no values above M7. The M8 and M9 straps take the sheet resistance of the chapter on the power
-# grid, 0.34 ohm per square, at the layers' 40 nm minimum width.
+# the kit gives no values above M7. The M8 and M9 straps take the sheet resistance of the Power grid chapter
+# (Drop budget), 0.34 ohm per square, at the layers' 40 nm minimum width.
 foreach layer {M8 M9} {
     set_layer_rc -layer $layer -resistance [expr {0.34 / 0.04 / 1000.0}]
 }
