@@ -221,7 +221,7 @@ with the cut resistances above.
      - Drop, own straps (mV)
    * - Vias M4 to M5
      - 18 of two cuts
-     - 144 of two cuts
+     - 144 of two or three cuts
      - 2.3
      - 0.3
    * - Vias M5 to M6
