@@ -44,12 +44,13 @@ channel rows, placed from the register files' positions.
 Measured drop
 -------------
 
-The figures below come from ``scripts/ir_drop.tcl`` unless the sign-off check is named. It loads a stage's
-database, gives M8 and M9 the 0.34 ohm per square of the Power grid chapter (Drop budget), sets every instance
-to its power in the sign-off check's table of instance power from the workload at TT (the macros with their
-counted power added, 72.07 mW) and feeds each net at its M9 pins. The placed databases lack the 4.3 mW of the
-clock tree and the hold buffers. On the routed base it reads 21.9 mV where the sign-off check read 16.1 mV at
-the same pin, and within 10% of it in the mean of each band.
+The figures below marked "screen" come from a static analysis in OpenROAD (``analyze_power_grid``), used
+only to rank grid variants between layouts and not kept in the project, since the sign-off IR check is the
+measure of the drop. It loaded a stage's database, gave M8 and M9 the 0.34 ohm per square of the Power grid
+chapter (Drop budget), set every instance to its power on the workload at TT (the macros with their counted
+power added, 72.07 mW) and fed each net at its M9 pins. The placed databases lack the 4.3 mW of the clock
+tree and the hold buffers. On the routed base it read 21.9 mV where the sign-off check read 16.1 mV at the
+same pin, and within 10% of it in the mean of each band, so only its ranking of variants is used.
 
 .. list-table::
    :header-rows: 1
@@ -66,32 +67,32 @@ the same pin, and within 10% of it in the mean of each band.
      - 13.0
    * - Mesh alone
      - routed
-     - own script
+     - screen
      - 21.9
      - 18.4
    * - Mesh alone
      - placed
-     - own script
+     - screen
      - 21.5
      - 18.2
    * - Register file straps, halo 1.08 um
      - placed
-     - own script
+     - screen
      - 6.5
      - 4.6
    * - Register file straps, halo 1.08 um
      - routed
-     - own script
+     - screen
      - 8.2
      - 7.5
    * - Register file straps and channel straps
      - placed
-     - own script
+     - screen
      - 6.4
      - 4.5
    * - Register file straps and channel straps
      - routed
-     - own script
+     - screen
      - 6.6
      - 5.2
    * - Register file straps and channel straps
@@ -107,12 +108,14 @@ With the register file straps alone the routed worst moved to the channel's cloc
     u_egress_fifo.u_high.u_macro,VDD,M1,84.5860,16.0800,0.693903
     u_egress_fifo.u_low.u_macro,VSS,M1,98.9500,16.0800,0.005042
 
-The own script reads 6.6 mV on VDD at the same pin, and 5.2 mV on VSS at clock buffers on the north edge.
+The screen read 6.6 mV on VDD at the same pin, and 5.2 mV on VSS at clock buffers on the north edge.
 
 Routing and timing
 ------------------
 
-The final variant was routed through ``make final``.
+The final variant was routed through ``make final``, with the grid change alone on the base of commit
+``a41a48b`` (the leaf-driver sizing of the skew schedule came later, and the whole sign-off run records the
+layout with both).
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +163,7 @@ Not run
 Of the sign-off checks only ir, grid, routing, electrical and slack were run on the new layout, so DRC and
 LVS of the new straps, antennas as the sign-off command sees them and the rest are unchecked. A single M8
 strap pair over the south band was tried as a second M8 strap set of the core grid with one strap, and the
-grid generator drew no shape for it. It was not needed after the register file straps. The own script's
+grid generator drew no shape for it. It was not needed after the register file straps. The screen's
 instance power for the new layouts is that of the base layout's workload run, matched by instance name, and
 the 0.2 mW of cells that only the new layout holds took the grid tool's own estimate. The sign-off IR check
 of the new layout ran its own workload and power (72.3 mW).
