@@ -718,6 +718,49 @@ module ebro_xpe_tb;
     @(negedge core_clk);
   endtask
 
+  // The address and the data are offered in different cycles, and while a valid is low its bus
+  // shows the opposite of the write's bit 0 (and the address of COMMAND), so that only a register
+  // that loads exactly at the taking edge keeps the written value.
+  task automatic csr_write_split(bit [11:0] address, bit [31:0] value, int lead, bit data_first);
+    bit address_done;
+    bit data_done;
+    bit [1:0] response;
+    @(negedge cfg_clk);
+    csr_awvalid = !data_first;
+    csr_awaddr = REG_COMMAND;
+    csr_wvalid = data_first;
+    csr_wdata = data_first ? value : {31'(rng_csr.next()), ~value[0]};
+    csr_wstrb = 4'hf;
+    if (!data_first) csr_awaddr = address;
+    repeat (lead) @(negedge cfg_clk);
+    csr_awvalid = 1'b1;
+    csr_awaddr = address;
+    csr_wvalid = 1'b1;
+    csr_wdata = value;
+    address_done = 0;
+    data_done = 0;
+    while (!(address_done && data_done)) begin
+      if (csr_awvalid && csr_awready === 1'b1) address_done = 1;
+      if (csr_wvalid && csr_wready === 1'b1) data_done = 1;
+      @(negedge cfg_clk);
+      if (address_done) begin
+        csr_awvalid = 1'b0;
+        csr_awaddr = REG_COMMAND;
+      end
+      if (data_done) begin
+        csr_wvalid = 1'b0;
+        csr_wdata = {31'(rng_csr.next()), ~value[0]};
+      end
+    end
+    csr_bready = 1'b1;
+    while (csr_bvalid !== 1'b1) @(negedge cfg_clk);
+    response = csr_bresp;
+    @(negedge cfg_clk);
+    csr_bready = 1'b0;
+    if (response !== 2'b00) fail($sformatf("write to %h answered %b", address, response));
+    @(negedge core_clk);
+  endtask
+
   task automatic csr_read(bit [11:0] address, output bit [31:0] value);
     bit [1:0] response;
     @(negedge cfg_clk);
@@ -1557,13 +1600,21 @@ module ebro_xpe_tb;
     int host_c;
     int host_d;
     int host_e;
+    int host_f;
+    int host_g;
+    int host_h;
+    int host_i;
     longint reloc_count;
     host_a = next_stripe;
     reloc_b = next_stripe + 1;
     host_c = next_stripe + 2;
     host_d = next_stripe + 3;
     host_e = next_stripe + 4;
-    next_stripe += 5;
+    host_f = next_stripe + 5;
+    host_g = next_stripe + 6;
+    host_h = next_stripe + 7;
+    host_i = next_stripe + 8;
+    next_stripe += 9;
 
     phase = "restart with a stripe waiting for the slot";
     push_page(0, host_a, 1'b1, 1'b0, ORDER_SEQUENTIAL);
@@ -1608,7 +1659,57 @@ module ebro_xpe_tb;
     wait_commands_done();
     if (flush_restarts != 4) fail($sformatf("%0d FLUSH_RESTART records after the fourth nand reset", flush_restarts));
     wait_quiet();
-    check_register(REG_PAGES_SENT, 32'd5);
+
+    // a reset outside the copy and finish steps must restart nothing
+    phase = "reset with the flush unit idle";
+    pulse_nand_reset(3);
+    repeat (40) @(negedge core_clk);
+    if (flush_restarts != 4) fail("FLUSH_RESTART after a nand reset with the flush unit idle");
+
+    // PARITY_SENT of host_f waits in the flush unit's record register while host_g is announced
+    phase = "reset while a waiting stripe is announced";
+    push_page(0, host_f, 1'b1, 1'b1, ORDER_SEQUENTIAL);
+    push_page(0, host_g, 1'b1, 1'b1, ORDER_SEQUENTIAL);
+    wait_parity_ready(host_f);
+    while (egress_current.size() < 600) @(negedge core_clk);
+    status_ready_percent = 0;
+    for (int index = 0; index < 12; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
+    while (egress_current.size() != 0) @(negedge core_clk);
+    repeat (40) @(negedge core_clk);
+    pulse_nand_reset(3);
+    repeat (20) @(negedge core_clk);
+    pulse_nand_reset(4);
+    repeat (40) @(negedge core_clk);
+    status_ready_percent = 100;
+    wait_sent(host_f);
+    wait_sent(host_g);
+    wait_commands_done();
+    if (flush_restarts != 4) fail($sformatf("%0d FLUSH_RESTART records after resets outside the copy", flush_restarts));
+
+    // the restart record waits behind PARITY_READY, and a second reset comes in the restart step
+    phase = "reset in the restart step";
+    status_ready_percent = 0;
+    for (int index = 0; index < 12; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
+    push_page(0, host_h, 1'b1, 1'b1, ORDER_SEQUENTIAL);
+    push_page(0, host_i, 1'b1, 1'b1, ORDER_SEQUENTIAL);
+    while (egress_current.size() < 100) @(negedge core_clk);
+    pulse_nand_reset(3);
+    repeat (30) @(negedge core_clk);
+    pulse_nand_reset(3);
+    repeat (30) @(negedge core_clk);
+    status_ready_percent = 100;
+    wait_sent(host_h);
+    if (flush_restarts != 5) fail($sformatf("%0d FLUSH_RESTART records after a reset in the restart step", flush_restarts));
+
+    phase = "reset in the finish step with a stripe waiting";
+    wait_parity_ready(host_i);
+    while (egress_current.size() < PAGE_BEATS - 32) @(negedge core_clk);
+    pulse_nand_reset(3);
+    wait_sent(host_i);
+    wait_commands_done();
+    if (flush_restarts != 6) fail($sformatf("%0d FLUSH_RESTART records after a reset in the finish step", flush_restarts));
+    wait_quiet();
+    check_register(REG_PAGES_SENT, 32'd9);
   endtask
 
   // configuration registers
@@ -1618,6 +1719,8 @@ module ebro_xpe_tb;
     longint host_count;
     longint reloc_count;
     bit [31:0] value;
+    int errors_before;
+    bit clear;
     host_a = next_stripe;
     reloc_b = next_stripe + 1;
     next_stripe += 2;
@@ -1676,6 +1779,25 @@ module ebro_xpe_tb;
     settle_command();
     check_register(REG_COMMANDS, 32'd5);
 
+    phase = "clear bit taken apart from address and data";
+    errors_before = 0;
+    for (int write = 0; write < 16; write++) begin
+      push_refused(0, reloc_b, 300 + write, CODE_OTHER_PORT);
+      wait_port_idle(0);
+      repeat (20) @(negedge core_clk);
+      errors_before++;
+      clear = write[0] ^ write[3];
+      csr_write_split(REG_COMMAND, {31'(rng_csr.next()), clear}, write[2:1], write[3]);
+      if (write[0]) push_refused(1, host_a, 400 + write, CODE_OTHER_PORT);
+      settle_command();
+      wait_port_idle(1);
+      repeat (20) @(negedge core_clk);
+      if (clear) errors_before = 0;
+      if (write[0]) errors_before++;
+      check_register(REG_STRIPE_ERRORS, errors_before);
+    end
+    check_register(REG_COMMANDS, 32'd21);
+
     phase = "pages sent";
     push_page(0, host_a, 1'b0, 1'b1, ORDER_SEQUENTIAL);
     push_page(1, reloc_b, 1'b0, 1'b1, ORDER_SEQUENTIAL);
@@ -1695,19 +1817,19 @@ module ebro_xpe_tb;
     csr_write(REG_COMMAND, 32'h0);
     csr_write(REG_COMMAND, 32'h0);
     settle_command();
-    check_register(REG_COMMANDS, 32'd7);
+    check_register(REG_COMMANDS, 32'd23);
     pulse_cfg_reset(3);
     repeat (20) @(negedge core_clk);
     check_register(REG_CONTROL, 32'h3);
-    check_register(REG_COMMANDS, 32'd7);
+    check_register(REG_COMMANDS, 32'd23);
     repeat (40) @(negedge core_clk);
-    check_register(REG_COMMANDS, 32'd7);
+    check_register(REG_COMMANDS, 32'd23);
 
     phase = "core reset alone after an odd number of writes, read held off";
     csr_write(REG_CONTROL, 32'h1);
     csr_write(REG_COMMAND, 32'h0);
     settle_command();
-    check_register(REG_COMMANDS, 32'd8);
+    check_register(REG_COMMANDS, 32'd24);
     fork
       pulse_core_reset(12);
       begin
