@@ -30,6 +30,7 @@ LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 LIBERTY_SLOW := $(foreach vt,L R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
 	$(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeregfile_64x64.lib
 EQUIV_DIR = $(realpath build)/flow/eqcheck
+EQUIV_THREADS ?= $(TOOL_THREADS)
 
 .PHONY: equivalence
 equivalence: build/flow/global/ebro_xpe.odb build/flow/synth/ebro_xpe.v
@@ -39,6 +40,28 @@ equivalence: build/flow/global/ebro_xpe.odb build/flow/synth/ebro_xpe.v
 	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
 		$(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r build/flow/synth/stages $(EQUIV_DIR)/in/stages
-	python3 tools/eqcheck_job.py $(LIBERTY_SLOW) > $(EQUIV_DIR)/job.yaml
+	python3 tools/eqcheck_job.py --threads $(EQUIV_THREADS) $(LIBERTY_SLOW) > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(PROVE) --config job.yaml > eqcheck.log 2>&1 || (tail -20 eqcheck.log; false)
 	@tail -3 $(EQUIV_DIR)/eqcheck.log
+
+# equivalence of the routed netlist, with clock trees, repair and trim, with the RTL. The tap cells carry only
+# supply pins and are deleted from the copy, so that the job can run with no_guess and refuse any other cell
+# that it would drop. A verdict other than EQUIVALENT, an undecided one included, fails.
+ROUTED_NETLIST ?= build/flow/final/ebro_xpe.v
+ROUTED_EQUIV_DIR = $(realpath build)/flow/eqcheck_routed
+
+.PHONY: equivalence-routed
+equivalence-routed: build/flow/final/ebro_xpe.odb build/flow/synth/ebro_xpe.v
+	rm -rf $(ROUTED_EQUIV_DIR) && mkdir -p $(ROUTED_EQUIV_DIR)/in
+	gatesyn ref --top ebro_xpe $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
+		-o $(ROUTED_EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(ROUTED_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(ROUTED_EQUIV_DIR)/ref.log; false)
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		-e '/^ *TAPCELL_ASAP7_75t_R [^ ]* ();$$/d' $(ROUTED_NETLIST) > $(ROUTED_EQUIV_DIR)/in/net.v
+	@echo "$$(grep -c '^ *TAPCELL_ASAP7_75t_R ' $(ROUTED_NETLIST)) tap cells deleted from $(ROUTED_NETLIST)"
+	cp -r build/flow/synth/stages $(ROUTED_EQUIV_DIR)/in/stages
+	python3 tools/eqcheck_job.py --threads $(EQUIV_THREADS) --no-guess $(LIBERTY_SLOW) > $(ROUTED_EQUIV_DIR)/job.yaml
+	cd $(ROUTED_EQUIV_DIR) && $(PROVE) --config job.yaml > eqcheck.log 2>&1 || (tail -1 eqcheck.log; false)
+	@grep -q 'Verdict: EQUIVALENT (exit 0)' $(ROUTED_EQUIV_DIR)/eqcheck.log || (tail -1 $(ROUTED_EQUIV_DIR)/eqcheck.log; false)
+	@tail -1 $(ROUTED_EQUIV_DIR)/eqcheck.log
+	@python3 -c 'import json, sys; print("proof took %.0f s" % json.load(sys.stdin)["resources"]["wall_s"])' \
+		< $(ROUTED_EQUIV_DIR)/eqcheck_report.json
