@@ -22,7 +22,7 @@ early: build/flow/place/ebro_xpe.def
 signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) -k check-floorplan check-clocks check-cells scan-check reset-check || status=1; \
+	$(MAKE) -k check-floorplan check-clocks check-cells scan-check reset-check equivalence-routed || status=1; \
 	exit $$status
 
 .PHONY: scan-check reset-check
