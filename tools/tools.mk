@@ -65,3 +65,14 @@ equivalence-routed: build/flow/final/ebro_xpe.odb build/flow/synth/ebro_xpe.v
 	@tail -1 $(ROUTED_EQUIV_DIR)/eqcheck.log
 	@python3 -c 'import json, sys; print("proof took %.0f s" % json.load(sys.stdin)["resources"]["wall_s"])' \
 		< $(ROUTED_EQUIV_DIR)/eqcheck_report.json
+
+# surviving mutants against the RTL, each on a mutated copy of its unit from a reset. An undecided proof fails.
+MUTANT_PROOFS ?= 98
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	status=0; \
+	for number in $(MUTANT_PROOFS); do \
+		THREADS=$(EQUIV_THREADS) tools/mutant_proof.sh $$number $(LIBERTY_SLOW) || status=1; \
+	done; \
+	exit $$status
