@@ -224,14 +224,22 @@ cases of the protocol models chapter (Findings), named by their trace.
        behind a full status queue (``sched_status_ready`` low, commands
        queued). Each gives one ``FLUSH_RESTART``, the page is sent again
        from offset 0 and must match. Relocation traffic must go on during
-       the reset.
+       the reset. Then a reset with the flush unit idle, two while a
+       waiting stripe is announced behind a ``PARITY_SENT`` held by a full
+       status queue, one in the copy step followed by a second while its
+       ``FLUSH_RESTART`` record waits, and one in the finish step with a
+       stripe waiting. Only the copy and finish steps may restart (6
+       ``FLUSH_RESTART`` in all), and ``PAGES_SENT`` must read 9.
      - Resets of one domain alone, Parity egress
      - 5, 14
    * - ``csr``
      - Reset values, unused addresses, writes to read-only registers, the
        port enables, two refused beats in one cycle (``STRIPE_ERRORS`` = 2),
        the clear command, ``COMMAND`` writes each counted once,
-       ``PAGES_SENT`` and free entries in ``STATUS``. After an odd number of
+       ``PAGES_SENT`` and free entries in ``STATUS``. Sixteen ``COMMAND``
+       writes offer the address and the data up to three cycles apart, in
+       either order, while the idle data bus shows the opposite clear bit,
+       and ``STRIPE_ERRORS`` is read after each. After an odd number of
        ``COMMAND`` writes a cfg reset alone and then a 12-cycle core reset
        alone must neither repeat nor invent a command, and a read offered
        during the core reset must wait for it to end.
@@ -330,7 +338,8 @@ Results
 
 Run with ``+period_ns=1`` on the RTL of the current tree. Times are
 wall-clock seconds of the simulation alone in Verilator, four runs at a
-time. The four-state simulator gives the same logs.
+time, except for ``nand_reset`` and ``csr``, which were timed alone after
+their new phases. The four-state simulator gives the same logs.
 
 .. list-table::
    :header-rows: 1
@@ -374,12 +383,12 @@ time. The four-state simulator gives the same logs.
      -
    * - ``nand_reset``
      - pass
-     - 0.22
+     - 0.57
      - pass
-     - 4 ``FLUSH_RESTART``, 5 pages
+     - 6 ``FLUSH_RESTART``, 9 pages
    * - ``csr``
      - pass
-     - 0.08
+     - 0.10
      - pass
      -
    * - ``readret``
@@ -426,9 +435,10 @@ are numbered as in the check's list.
      - Test
      - Result
    * - 7
-     - ``COMMAND`` data register loads ``csr_wdata`` at every ``cfg_clk``
-       edge
-     - random ``csr_wdata`` while ``csr_wvalid`` is low
+     - ``command_clear`` loads ``csr_wdata[0]`` at every ``cfg_clk`` edge,
+       whatever the address and the valids
+     - ``csr``, random ``csr_wdata`` while ``csr_wvalid`` is low, and the
+       16 split ``COMMAND`` writes
      - survives, see below
    * - 14
      - ``scan_clk`` of the nand clock mux stuck at 1
@@ -444,8 +454,10 @@ are numbered as in the check's list.
      - ``scoreboard``, six two-notice commands back to back
      - caught (notice lost)
    * - 98
-     - egress restart on a NAND-side reset in every flush step
-     - none possible
+     - egress restart on a NAND-side reset in every flush step, not only
+       in the copy and finish steps
+     - ``nand_reset``, resets in the idle, announce, copy, restart and
+       finish steps with a stripe waiting
      - survives, see below
    * - 99
      - second status record of a cycle lost when six records stay queued
@@ -460,18 +472,47 @@ are numbered as in the check's list.
      - ``stripes``, swapped slots
      - caught (records out of order)
 
-Mutant 7 changes no port. The core acts on a ``COMMAND`` write at the first
-``cfg_clk`` edge after the write is taken, and the changed register has then
-loaded the write data at the taking edge just as the real one does. Other
-loads fall between commands and are overwritten by the next ``COMMAND``
-write. Mutant 98 widens the restart condition to the idle, announce and
-restart steps of an egress job, in which the read buffer is already empty and
-no bank request or read is outstanding, so the restart clears nothing that
-is set. Both are equivalent under legal inputs, and the bench cannot catch
-them.
+Mutant 7 changes no port. The core reads ``command_clear`` only in the
+cycle of ``command_run``, which the cfg phase detector raises so that the
+core samples the register at the first ``cfg_clk`` edge after the edge that
+took the write. ``cfg_clk`` is divided 2:1 from the source of ``core_clk``
+and is synchronous to it, so no other ``cfg_clk`` edge falls between the
+two, and at the sampling edge the changed register still holds the data
+loaded at the taking edge. Its other loads are overwritten before the next
+command. The split writes show that neither the order of address and data
+nor the value on the idle bus changes this. A difference needs two
+``cfg_clk`` edges within two core cycles, which the clocks rule out.
 
-The check was run again with the new tests (``--only mutants``, about four
-minutes on four threads). Mutants 7 and 98 are its only survivors.
+Mutant 98 widens the restart to the idle, announce and restart steps of an
+egress job. The restart clears the bank request, the read in flight, the
+buffer count and valid flags and the FIFO write valid, and changes the step
+only in the copy and finish steps. In the three added steps every one of
+these registers is already 0, because the buffer is drained before the
+finish step ends and the other steps load nothing. A copy of the flush unit
+that printed them whenever a NAND-side reset met an egress job showed the
+new ``nand_reset`` phases reaching the idle step (8 cycles), the announce
+step (44 cycles) and the restart step (25 cycles), with all of them 0 each
+time.
+
+Both mutants are equivalent under legal inputs, and no bench can catch them.
+They stay survivors with the arguments above. A proof of mutant 98 was tried
+with the equivalence tool (``make mutant-proofs``, see ``tools/``): the RTL
+of the flush unit against a synthesized copy with the one line changed,
+both from a reset and with every input free. The same job on an unchanged
+copy passes in under a second. On the mutant the tool found no relation
+between the registers within a budget of 1,500 s (995 s of it for that
+search, on four threads), and the proof is undecided. The invariant it needs ties the read offset, the sent offset and
+the buffer count over a whole page. The argument for mutant 7 rests on the
+2:1 relation of two clocks, which a job with free clock inputs cannot state.
+One attempt put the CSR unit in a wrapper that made ``cfg_clk`` from
+``core_clk`` through a clock gate. It ended not equivalent on a trace in
+which ``cfg_clk`` rose at every ``core_clk`` edge and the CSR resets changed
+between ``cfg_clk`` edges, so the wrapper did not hold the relation, and the
+attempt was dropped.
+
+The check was run again with the new tests (``--only
+lock,design,bench,coverage,mutants``, about seven minutes on four threads).
+Mutants 7 and 98 are still its only survivors, and coverage is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -612,6 +653,32 @@ constant.
        ``sched_cmd_ready`` from edge 21 and ``sched_status_valid`` from
        edge 30
 
+Equivalence with the RTL
+------------------------
+
+Two proofs show the netlists of the layout equal to the RTL in functional
+use, with ``scan_en`` held at 0 and ``scan_out`` left out of both sides.
+Registers need not be paired one to one. ``make equivalence`` (in CI) proves
+the stitched netlist of the global placement stage. ``make
+equivalence-routed`` proves the routed netlist, ``build/flow/final/ebro_xpe.v``,
+which the final stage writes after clock trees, repair and trim and before
+fill. ``make signoff`` runs it next to the other checks of the project. Only a
+proof that ends in ``EQUIVALENT`` passes, so an undecided proof fails. The
+tool and its job are described in ``tools/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Result
+     - Proof time
+   * - routed design of the last complete layout
+     - equivalent, no cell dropped or guessed (tap cells deleted first)
+     - 11 s on four threads, 12 s for the whole target
+   * - the same with one ``AND2x2`` turned into ``OR2x2``
+     - fails, ``csr_arready`` differs
+     - 69 s
+
 Not covered
 -----------
 
@@ -628,3 +695,9 @@ Not covered
   a slot without end, is not tried.
 - The four-state check sends one page to egress but reaches neither the
   spill nor the fill path.
+- Mutants 7 and 98 survive. Both are equivalent under legal inputs by the
+  arguments under Mutants, the proof of 98 is undecided and 7 has no proof.
+- The equivalence proofs hold ``scan_en`` at 0. Scan mode is covered only by
+  the scan shift check.
+- The routed netlist was proved on the last complete layout. The release
+  layout needs the same run.
