@@ -136,6 +136,24 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0
      - 19,629
      - 50,311
+   * - `Skew schedule margin <schedule_margin.rst>`_
+     - routed, extracted
+     - 0.0
+     - 0.0
+     - 9.1
+     - 0
+     - 0
+     - 19,687
+     - not counted
+   * - `IR drop at the register files <ir_grid.rst>`_
+     - routed, extracted
+     - 0.0
+     - 0.0
+     - 11.3
+     - 0
+     - 0
+     - 19,586
+     - not counted
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.
