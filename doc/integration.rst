@@ -1,10 +1,57 @@
 Integration notes
 =================
 
-Ebro-XPE is placed once in the controller, beside the write-buffer manager,
-with its north edge facing the buffer manager, its south edge facing the
-channel scheduler and the NAND channels, and its west edge facing the clock
-and reset block and the configuration bus.
+Ebro-XPE is placed once in the controller as a hard block, beside the write-buffer manager, with its north
+edge facing the buffer manager, its south edge facing the channel scheduler and the NAND channels, and its
+west edge facing the clock and reset block and the configuration bus. The views that the top reads are listed
+in the hand-off chapter. Figures below come from the release run recorded in ``runs/signoff.rst`` unless
+another run is named.
+
+Outline and pins
+----------------
+
+The outline is 228.42 x 152.28 um (34,783.8 um2), frozen at RTL freeze. Nothing of the top may be placed or
+routed over it, since the abstract closes every layer from M1 to M9 across the whole outline apart from the
+pins. Signal pins stand on three edges, on M5 and M7 along the north and south edges and on M4 and M6 along
+the west edge, alternating between the two layers of an edge bit by bit. The east edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order from west to east or from south to north
+     - Span (um)
+   * - south
+     - ``sched_cmd_``, ``sched_status_``
+     - x 5.0 to 62.7
+   * - south
+     - ``egress_``
+     - x 63.1 to 120.4
+   * - south
+     - ``readret_in_data``, ``readret_in_side``
+     - x 122.4 to 226.5
+   * - north
+     - ``release_``, ``spill_``, ``fill_``
+     - x 5.0 to 63.9
+   * - north
+     - ``host_``, ``reloc_``
+     - x 64.0 to 120.3
+   * - north
+     - ``readret_out_data``, ``readret_out_side``
+     - x 122.4 to 226.5
+   * - west
+     - ``scan_out``, ``scan_in``, ``scan_en``, ``test_mode``
+     - y 5.0 to 62.9
+   * - west
+     - resets, then ``scan_clk``, ``nand_clk``, ``cfg_clk``, ``core_clk``
+     - y 64.6 to 75.1
+   * - west
+     - ``csr_``
+     - y 81.2 to 147.3
+
+Within an interface the bits of a bus are in ascending order. Bit n of ``readret_out_`` stands at the same x
+as bit n of ``readret_in_``, so the top's wires to both edges can run straight. The exact place of every pin
+is in the abstract.
 
 Clocks
 ------
@@ -17,31 +64,36 @@ Clocks
      - What the top must provide
    * - ``core_clk``
      - 1.0 GHz
-     - the reference; insertion delay inside the block is at most 350 ps,
-       matching the neighbors
+     - the reference
    * - ``cfg_clk``
      - 500 MHz
-     - divided from ``core_clk``'s source, rising edges aligned with every
-       second ``core_clk`` edge; the phase error between the two pins must
-       stay within 20 ps at both corners
+     - divided from the source of ``core_clk``, rising edges aligned with every second ``core_clk`` edge,
+       within 20 ps of phase error at the pins at every corner
    * - ``nand_clk``
      - 400 MHz
-     - any phase; asynchronous to the others
+     - any phase, asynchronous to the others
    * - ``scan_clk``
      - 100 MHz
      - used only with ``test_mode`` high
 
-The block's constraints carry the 20 ps cfg/core phase error as inter-clock
-uncertainty. A larger error at the top needs new constraints and a new
-timing run.
+Each clock pin loads one BUFx8 beside the pin. The insertion delay from the ``core_clk`` pin to the mean
+of its registers is 308.2 ps at SS, and no ``core_clk`` sink is later than 350 ps. The ``cfg_clk`` tree is
+balanced to the same mean. The top balances its own ``core_clk`` registers that talk to the block against
+this mean, since the port budgets count from it. The block's constraints carry the 20 ps cfg/core phase
+error as inter-clock uncertainty (80 ps setup and 28 ps hold between the two clocks). A larger error at the
+top needs new constraints and a new timing run.
+
+The eight parity SRAM clock pins inside the block are scheduled 60 ps early at SS. That schedule is
+internal and needs nothing from the top. It is given, pin by pin with the paths it buys and costs, in the
+schedule view of the hand-off.
 
 Resets
 ------
 
-The three reset pins are asynchronous at the block's edge and active low.
-Each may be asserted alone. The pulse must last at least three cycles of its
-domain's clock with the clock running. The outcome of each reset alone is
-tabled in the interface chapter.
+The three reset pins are asynchronous at the block's edge and active low, and each enters through a
+two-register synchronizer of its own clock. Each may be asserted alone. The pulse must last at least three
+cycles of its domain's clock with the clock running. The outcome of each reset alone is tabled in the
+interface chapter.
 
 Port timing
 -----------
@@ -78,16 +130,69 @@ Port timing
      - ``cfg_clk``
      - 1.1 ns
 
-Outside delays count from the mean clock arrival at the block's registers.
-The minimum is 0 ps on every port, so hold is met against a neighbor that
-launches at its clock edge.
+Outside delays count from the mean clock arrival at the block's registers. The minimum is 0 ps on every
+port, so hold is met against a neighbor that launches at its clock edge. Every input is assumed to be driven
+by a BUFx2 and every output to see 4 fF, one BUFx2 input behind about 15 um of wire. A stronger load or a
+weaker driver at the top must be timed again with the block's netlist and SPEF.
+
+Read-return pass-through
+------------------------
+
+The 272 ``readret_`` bits cross the block from the south edge to the north edge with two ``core_clk``
+registers each, so a value appears at the north pins exactly two cycles after it was presented at the south
+pins. The registers stand in the south and the north band, and the wires between them run straight over the
+eastern macro pairs on M5 and M7. ``readret_out_side`` is 0 while the core domain is in reset and for two
+cycles after, and the data bits are not reset.
+
+Test
+----
+
+``test_mode`` high selects ``scan_clk`` for every register and macro, and ``scan_en`` high shifts the chains
+and holds every SRAM and register file disabled. Both must be 0 in functional use. The 16 chains are stitched
+by location and are written out, register by register, in the scan view of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Registers
+     - Length
+   * - ``scan_in[13:0]`` to ``scan_out[13:0]``
+     - ``core_clk`` registers
+     - 766 to 774
+   * - ``scan_in[14]`` to ``scan_out[14]``
+     - ``cfg_clk`` registers
+     - 43
+   * - ``scan_in[15]`` to ``scan_out[15]``
+     - ``nand_clk`` registers
+     - 175
+
+The chains shift on ``scan_clk`` at 100 MHz, with 2 ns of the period left to the top on every scan port.
+The scan flop has only an inverted output, so a bit may leave a chain inverted. The view gives the inversion
+at each register. Each chain was flushed through the routed netlist by the project's scan shift check. No
+capture test was run, and no pattern set comes with the block.
+
+Supply
+------
+
+VDD and VSS are the block's M9 straps, 1.6 um wide, 21.6 um apart for each net and 10.8 um apart between the
+nets, vertical across the whole height. The M8 straps under them are horizontal at the same pitch. The top
+continues its own M8 and M9 grid at this pitch over the block and feeds the block through the M9 strap shapes
+alone. Signals of the block use M2 to M7, so M8 and M9 belong to the grid.
+
+The limit for static IR drop is 3% of 0.7 V, 21 mV, on each net from the bump to any cell, shared between the
+top and the block. The block is designed for 7 mV of it, which leaves 14 mV to the top's bumps and grid down
+to the block's M9 straps. Fed over its whole M9 straps, the block drops at most 6.1 mV on VDD and 5.0 mV on
+VSS, at the register files of the egress FIFO, so the split holds. How the drop was found and brought down
+is in the power-grid chapter.
 
 Power
 -----
 
-The block's grid continues the top's M8 and M9 straps at the top's pitch.
-The block's share of the static IR-drop budget is given in the power-grid
-chapter, and the top's own drop adds to it.
+On the bench's sustained workload the block draws 72.1 mW at TT and 0.7 V, of which 56.7 mW are the eight
+SRAMs and two register files. This is an estimate, because the macros have typical views only and their power
+is the view's figure with the specification's added power per macro. Leakage at SS is several times that at
+TT, so the power at the slow corner is higher.
 
 Antennas
 --------
@@ -109,3 +214,14 @@ net is counted from the top's driver through the pin to the block's gates,
 and applies the antenna rules that the top signs off with. A violation must be
 mended on the top's side, with a jumper to a higher layer or a diode next to the
 pin, because the block's wires are frozen.
+
+Known limitations
+-----------------
+
+- The SRAM and register-file views are typical only. Timing into and out of the macros carries a 10%
+  derate in the block's constraints, and power and IR drop rest on the views' figures, so both are estimates.
+- The block's timing views leave out derates and the exceptions given with ``-through`` or ``-to``. The top
+  applies its own derates, and flat timing with the block's netlist and SPEF is the reference.
+- The routed database is readable by the project's place-and-route tool only. The DEF serves the open tools.
+- Scan is checked in shift alone. No capture, no at-speed test and no pattern set come with the block.
+- Two mutants of the RTL survive the testbench, each with the argument given in the verification chapter.
