@@ -1,5 +1,6 @@
 SIGNOFF ?= signoff
 JOBS ?= 8
+SIGNOFF_FLAGS ?=
 CONFIG := signoff/ebro_xpe.toml
 
 include tools/tools.mk
@@ -18,10 +19,11 @@ bench:
 early: build/flow/place/ebro_xpe.def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/flow/place/ebro_xpe.def --out build/signoff/early
 
-# whole sign-off from a clean checkout: the flow to GDS, the command, and the project's own checks
+# whole sign-off from a clean checkout: the flow to GDS, the command, and the project's own checks. A release
+# run adds SIGNOFF_FLAGS=--release.
 signoff: gds handoff
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --out build/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
 	$(MAKE) -k check-floorplan check-clocks check-cells scan-check reset-check equivalence-routed || status=1; \
 	exit $$status
 

@@ -12,7 +12,7 @@ Structure
 
 The ``core_clk`` root sits in the west column at mid-height, beside its port. The tree builder sets the
 levels from there and places the buffers in the bands, the channels and the west column, since no cell can
-stand on a macro. The 45 clock gates of the design are ICGx3 LVT cells, sized
+stand on a macro. The table below was taken on the first routed layout (commit ``cd65cbd``). The 45 clock gates of the design are ICGx3 LVT cells, sized
 up from the ICGx1 of synthesis, because a gate stands before every register of its branch and its delay
 sets the longest insertion delay.
 
@@ -63,20 +63,26 @@ arrival, as the port budgets count it. The unscheduled mean is the mean over the
      - After routing (extracted wires)
    * - Latest ``core_clk`` sink
      - 350 ps
-     - 343.6 ps
-     - 320.8 ps
+     - 346.0 ps
+     - 339.5 ps
    * - Skew among unscheduled sinks
      - 80 ps
-     - 28.2 ps
-     - 28.0 ps
+     - 30.9 ps
+     - 44.0 ps
    * - Unscheduled mean
      -
-     - 325.0 ps
-     - 305.0 ps
+     - 325.2 ps
+     - 308.2 ps
    * - ``cfg_clk`` mean against ``core_clk`` mean
      - 15 ps
-     - +9.1 ps
-     - -0.6 ps
+     - +7.8 ps
+     - -6.6 ps
+
+The figures come from ``scripts/check_clocks.tcl`` on the layout of the release run. The latest sinks after
+routing are the ``u_flush.entry_data`` registers behind the clock gate of flush entry 2, whose branch runs
+through the south band beside the register files. They are 31 ps after the mean, against 16 ps on the layout
+before the register files got their own grid, because the branch's leaf nets came out longer once the
+placement moved. The sign-off command's port-skew check allows 50 ps there.
 
 The placement estimate prices clock wires higher than extraction does. The ``core_clk`` tree, mostly wire,
 comes out 20 ps earlier once routed, while the ``cfg_clk`` tree, mostly delay cells at its root, moves less.
@@ -89,72 +95,88 @@ The eight SRAM clock pins are scheduled early, and no other sink is. Each offset
 unscheduled mean and must land within 15 ps of its plan and within 120 ps of the mean. The plan is held in
 ``flow/skew_schedule.tcl`` and checked by ``scripts/check_clocks.tcl`` after the tree and after routing.
 
+The table is the schedule view of the hand-off (``ebro_xpe_schedule.csv``), written by
+``flow/schedule_view.tcl`` from the routed and extracted layout of the release run, one session at SS and one
+at FF. Latency is from the ``core_clk`` pin, offsets are from the unscheduled mean (308.2 ps at SS and
+187.7 ps at FF), and each slack is given as built and as it would be with the pin at the mean, which is the
+built slack moved by the pin's offset at that corner. Startpoints are the bank's own registers unless a unit
+is named.
+
 .. list-table::
    :header-rows: 1
 
-   * - Pin
-     - Planned offset at SS
-     - Planned latency at SS, routed
-     - Achieved after the tree
-     - Achieved after routing
-     - Justifying path
-   * - ``g_bank[0].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -65.6 ps
-     - -65.8 ps (239.1 ps)
-     - hold at FF, ``g_bank[0].u_bank.beat_row[1]`` to ``addr_in[1]``, +11.5 ps placed
-   * - ``g_bank[1].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -65.5 ps
-     - -65.3 ps (239.7 ps)
-     - hold at FF, ``g_bank[1].u_bank.beat_row[7]`` to ``addr_in[7]``, +7.6 ps placed
-   * - ``g_bank[2].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -53.9 ps
-     - -49.8 ps (255.1 ps)
-     - hold at FF, ``g_bank[2].u_bank.beat_row[6]`` to ``addr_in[6]``, +8.2 ps placed
-   * - ``g_bank[3].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -52.4 ps
-     - -47.8 ps (257.2 ps)
-     - hold at FF, ``g_bank[3].u_bank.beat_row[1]`` to ``addr_in[1]``, +7.3 ps placed
-   * - ``g_bank[4].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -70.0 ps
-     - -67.3 ps (237.7 ps)
-     - hold at FF, ``g_bank[4].u_bank.beat_row[1]`` to ``addr_in[1]``, +5.8 ps placed
-   * - ``g_bank[5].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -61.7 ps
-     - -64.8 ps (240.2 ps)
-     - hold at FF, ``g_bank[5].u_bank.beat_row[6]`` to ``addr_in[6]``, +9.1 ps placed
-   * - ``g_bank[6].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -55.6 ps
-     - -61.9 ps (243.1 ps)
-     - hold at FF, ``g_bank[6].u_bank.beat_row[7]`` to ``addr_in[7]``, +6.0 ps placed
-   * - ``g_bank[7].u_bank.u_sram.u_macro/clk``
-     - -60 ps
-     - 245.0 ps
-     - -54.7 ps
-     - -61.0 ps (244.0 ps)
-     - hold at FF, ``g_bank[7].u_bank.beat_row[0]`` to ``addr_in[0]``, +11.3 ps placed
+   * - Bank
+     - Latency at SS, plan and achieved
+     - Offset at SS, off plan
+     - Offset at FF
+     - Hold into the SRAM at FF, as built and at the mean
+     - Setup into the SRAM at SS, as built and at the mean
+     - Hold from the SRAM at FF, as built and at the mean
+   * - 0
+     - 248.2 / 250.3 ps
+     - -57.9 ps, +2.1 ps
+     - -39.3 ps
+     - 47.2 / 7.9 ps (``beat_row[5]`` to ``addr_in[5]``)
+     - 237.8 / 295.7 ps (``u_flush.bank_wdata[102]`` to ``wd_in[102]``)
+     - 171.3 / 210.5 ps (``rd_out[2]`` to ``written[2]``)
+   * - 1
+     - 248.2 / 244.8 ps
+     - -63.4 ps, -3.4 ps
+     - -39.3 ps
+     - 45.6 / 6.2 ps (``beat_row[7]`` to ``addr_in[7]``)
+     - 234.8 / 298.2 ps (``u_flush.bank_wdata[91]`` to ``wd_in[91]``)
+     - 177.8 / 217.2 ps (``rd_out[52]`` to ``written[52]``)
+   * - 2
+     - 248.2 / 250.5 ps
+     - -57.7 ps, +2.3 ps
+     - -35.8 ps
+     - 37.7 / 2.0 ps (``beat_row[6]`` to ``addr_in[6]``)
+     - 245.2 / 302.9 ps (``u_flush.bank_wdata[91]`` to ``wd_in[91]``)
+     - 160.9 / 196.7 ps (``rd_out[36]`` to ``u_flush.entry_data[292]``)
+   * - 3
+     - 248.2 / 248.0 ps
+     - -60.2 ps, -0.2 ps
+     - -36.4 ps
+     - 36.9 / 0.6 ps (``beat_row[3]`` to ``addr_in[3]``)
+     - 196.3 / 256.5 ps (``g_bank[3].u_bank.beat_first`` to ``wd_in[8]``)
+     - 162.8 / 199.2 ps (``rd_out[36]`` to ``u_flush.entry_data[292]``)
+   * - 4
+     - 248.2 / 251.3 ps
+     - -56.9 ps, +3.1 ps
+     - -37.9 ps
+     - 40.9 / 3.0 ps (``beat_row[1]`` to ``addr_in[1]``)
+     - 202.4 / 259.3 ps (``g_bank[4].u_bank.beat_valid`` to ``addr_in[7]``)
+     - 172.0 / 210.0 ps (``rd_out[9]`` to ``written[9]``)
+   * - 5
+     - 248.2 / 248.4 ps
+     - -59.8 ps, +0.2 ps
+     - -35.2 ps
+     - 36.6 / 1.5 ps (``beat_row[1]`` to ``addr_in[1]``)
+     - 190.1 / 249.9 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
+     - 171.2 / 206.4 ps (``rd_out[3]`` to ``written[3]``)
+   * - 6
+     - 248.2 / 245.2 ps
+     - -63.0 ps, -3.0 ps
+     - -37.6 ps
+     - 40.0 / 2.5 ps (``beat_row[7]`` to ``addr_in[7]``)
+     - 178.8 / 241.8 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
+     - 172.8 / 210.4 ps (``rd_out[102]`` to ``written[102]``)
+   * - 7
+     - 248.2 / 245.9 ps
+     - -62.3 ps, -2.3 ps
+     - -36.9 ps
+     - 50.5 / 13.6 ps (``beat_row[0]`` to ``addr_in[0]``)
+     - 177.0 / 239.3 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
+     - 176.9 / 213.8 ps (``rd_out[2]`` to ``written[2]``)
 
-The offset is derived from placed timing with ideal clocks. The row and data registers of each bank reach
-its SRAM inputs with only 6 to 12 ps of hold slack at FF, against 50 ps of hold in the macro's view and a
-10% derate on it. Any tree skew that puts the SRAM clock later than its registers would need two or three
-hold buffers on each of its 138 inputs. At FF an offset is about half its SS value, so 60 ps early at SS
-gives the inputs some 30 ps more. After routing the SRAMs are 34 to 43 ps early at FF and their inputs hold
-with 35 to 53 ps at FF. The cost falls on setup into the SRAM inputs, which had 125 to 298 ps at SS when
-placed (the least on banks 5 to 7, from ``u_flush.bank_wdata``) and keeps 171 ps or more when routed. The
-SRAM outputs to the flush unit gain the same amount and hold with 166 ps or more at FF.
+The offset was derived from placed timing with ideal clocks. The row and data registers of each bank reach
+its SRAM inputs with little hold slack at FF, against 50 ps of hold in the macro's view and a 10% derate on
+it, and with the pins at the mean the routed block would hold them by only 0.6 to 13.6 ps. Any tree skew that
+put the SRAM clock later than its registers would need two or three hold buffers on each of its 138 inputs.
+At FF an offset is about two thirds of its SS value, so 60 ps early at SS buys 35 to 39 ps there, and the
+inputs hold with 36.6 to 50.5 ps. The cost falls on setup into the SRAM inputs, mostly from
+``u_flush.bank_wdata``, which keeps 177.0 ps or more at SS, and on hold from the SRAM outputs, which keeps
+160.9 ps or more at FF.
 
 An offset of 80 ps was tried first. Near the east banks no tree node led such a plan by 30 ps, and a branch
 from the root reached the pins 30 to 50 ps late. At 60 ps every pin is tapped from a third-level node of
@@ -199,5 +221,6 @@ Checks
      - 35%
 
 ``make check-clocks`` runs the clock check on the tree with estimated wires and on the routed design with
-extracted wires, and ``make check-cells`` runs the other two on the routed design. The routed design has
-hold buffers on 6.17% of the standard-cell area and no SLVT cell, since the flow reads LVT and RVT only.
+extracted wires, and ``make check-cells`` runs the other two on the routed design. The routed design of the
+release run has hold buffers on 6.49% of the standard-cell area and no SLVT cell, since the flow reads LVT and
+RVT only.
