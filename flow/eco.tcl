@@ -4,7 +4,8 @@ source flow/skew_schedule.tcl
 source flow/schedule_tune.tcl
 set block [ord::get_db_block]
 file mkdir build/flow/eco
-set def build/flow/eco/ebro_xpe.def
+set def build/flow/eco/routed.def
+write_def $def
 source flow/extract.tcl
 
 proc latency {pin} {
@@ -37,6 +38,36 @@ dict for {pin offset} $skew_schedule {
 }
 
 set_dont_touch [get_cells {sram_leaf_* sram_delay_* cfg_delay_*}]
+
+# slew on long nets
+# the place-and-route timer prices the slew at the far end of a long resistive net well under OpenSTA, which
+# the sign-off timing uses (234 against 392 ps at SS on a scan_en branch of 95 um). OpenSTA lists the drivers
+# whose loads come within a tenth of the limit on the extracted wires, and each buffer or inverter among them
+# takes the strongest size of its kind. Clock and schedule cells are left alone.
+set ::env(SLEW_DEF) $def
+set ::env(SLEW_SPEF) [file rootname $def].spef
+set ::env(SLEW_OUT) build/flow/eco/slew_targets.txt
+set log [exec openroad -no_init -exit flow/slew_targets.tcl 2>@1]
+puts [lsearch -inline -regexp [split $log \n] {^slew_targets}]
+set targets [open build/flow/eco/slew_targets.txt]
+set upsized 0
+foreach line [split [string trim [read $targets]] \n] {
+    if {$line eq ""} continue
+    lassign $line name slew
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)x\w+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+        puts "eco: $name ($master) at $slew ps is not resized"
+        continue
+    }
+    set stronger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx8_ASAP7_75t_$vt"}]
+    replace_cell [get_cells [string map {\[ \\[ \] \\]} $name]] $stronger
+    lappend changed $name
+    incr upsized
+    puts "eco: $name $master -> $stronger for $slew ps"
+}
+close $targets
+puts "eco: $upsized drivers upsized for slew"
 
 # wires of every net on a resized cell, and on any cell that legalization moved, are routed again
 set places {}

@@ -20,7 +20,7 @@ INPUTS_place = flow/place.tcl $(FLOW_COMMON) build/flow/global/ebro_xpe.def
 FLOW_CORNERS := flow/corners.tcl flow/open_corners.tcl
 INPUTS_cts = flow/cts.tcl flow/skew_schedule.tcl flow/schedule_tune.tcl $(wildcard tools/hooks/cts.tcl) $(FLOW_CORNERS) $(FLOW_COMMON) build/flow/place/ebro_xpe.def
 INPUTS_route = flow/route.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) build/flow/cts/ebro_xpe.def
-INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/skew_schedule.tcl flow/schedule_tune.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) \
+INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/skew_schedule.tcl flow/schedule_tune.tcl flow/slew_targets.tcl flow/libraries.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) \
 	build/flow/route/ebro_xpe.def
 INPUTS_final = flow/final.tcl flow/extract.tcl flow/open_modes.tcl constraints/shift.sdc $(FLOW_COMMON) build/flow/eco/ebro_xpe.def
 

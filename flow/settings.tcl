@@ -35,6 +35,7 @@ set schedule_tolerance 15
 # repair
 set hold_margin 10
 set slew_margin 25
+set slew_limit 320
 
 # routing
 set lowest_signal_layer M2
