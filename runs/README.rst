@@ -154,6 +154,15 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0
      - 19,586
      - not counted
+   * - `Slew on long scan-enable branches <slew_eco.rst>`_
+     - sign-off, stopped
+     - +17.6
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 19,700
+     - not counted
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.
