@@ -1,9 +1,9 @@
 name,figure,value
-ebro_xpe,cell_area_um2,7842.87
+ebro_xpe,cell_area_um2,7847.07
 ebro_xpe,core_area_um2,33966.2
 ebro_xpe,die_area_um2,34783.8
 ebro_xpe,hold_slack_ns,0.008238
 ebro_xpe,period_ns,1
-ebro_xpe,power_mw,73.0648
-ebro_xpe,setup_slack_ns,0.016983
-ebro_xpe,wire_length_um,724726
+ebro_xpe,power_mw,73.0665
+ebro_xpe,setup_slack_ns,0.017601
+ebro_xpe,wire_length_um,723148
