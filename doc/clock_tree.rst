@@ -64,23 +64,23 @@ arrival, as the port budgets count it. The unscheduled mean is the mean over the
    * - Latest ``core_clk`` sink
      - 350 ps
      - 346.0 ps
-     - 339.5 ps
+     - 340.6 ps
    * - Skew among unscheduled sinks
      - 80 ps
      - 30.9 ps
-     - 44.0 ps
+     - 44.6 ps
    * - Unscheduled mean
      -
      - 325.2 ps
-     - 308.2 ps
+     - 308.4 ps
    * - ``cfg_clk`` mean against ``core_clk`` mean
      - 15 ps
      - +7.8 ps
-     - -6.6 ps
+     - -6.8 ps
 
 The figures come from ``scripts/check_clocks.tcl`` on the layout of the release run. The latest sinks after
 routing are the ``u_flush.entry_data`` registers behind the clock gate of flush entry 2, whose branch runs
-through the south band beside the register files. They are 31 ps after the mean, against 16 ps on the layout
+through the south band beside the register files. They are 32 ps after the mean, against 16 ps on the layout
 before the register files got their own grid, because the branch's leaf nets came out longer once the
 placement moved. The sign-off command's port-skew check allows 50 ps there.
 
@@ -97,8 +97,8 @@ unscheduled mean and must land within 15 ps of its plan and within 120 ps of the
 
 The table is the schedule view of the hand-off (``ebro_xpe_schedule.csv``), written by
 ``flow/schedule_view.tcl`` from the routed and extracted layout of the release run, one session at SS and one
-at FF. Latency is from the ``core_clk`` pin, offsets are from the unscheduled mean (308.2 ps at SS and
-187.7 ps at FF), and each slack is given as built and as it would be with the pin at the mean, which is the
+at FF. Latency is from the ``core_clk`` pin, offsets are from the unscheduled mean (308.4 ps at SS and
+187.8 ps at FF), and each slack is given as built and as it would be with the pin at the mean, which is the
 built slack moved by the pin's offset at that corner. Startpoints are the bank's own registers unless a unit
 is named.
 
@@ -113,70 +113,70 @@ is named.
      - Setup into the SRAM at SS, as built and at the mean
      - Hold from the SRAM at FF, as built and at the mean
    * - 0
-     - 248.2 / 250.3 ps
-     - -57.9 ps, +2.1 ps
-     - -39.3 ps
-     - 47.2 / 7.9 ps (``beat_row[5]`` to ``addr_in[5]``)
-     - 237.8 / 295.7 ps (``u_flush.bank_wdata[102]`` to ``wd_in[102]``)
-     - 171.3 / 210.5 ps (``rd_out[2]`` to ``written[2]``)
+     - 248.4 / 250.3 ps
+     - -58.0 ps, +2.0 ps
+     - -39.4 ps
+     - 47.2 / 7.8 ps (``beat_row[5]`` to ``addr_in[5]``)
+     - 229.9 / 288.0 ps (``u_flush.bank_wdata[102]`` to ``wd_in[102]``)
+     - 171.1 / 210.5 ps (``rd_out[2]`` to ``written[2]``)
    * - 1
-     - 248.2 / 244.8 ps
-     - -63.4 ps, -3.4 ps
-     - -39.3 ps
-     - 45.6 / 6.2 ps (``beat_row[7]`` to ``addr_in[7]``)
-     - 234.8 / 298.2 ps (``u_flush.bank_wdata[91]`` to ``wd_in[91]``)
-     - 177.8 / 217.2 ps (``rd_out[52]`` to ``written[52]``)
+     - 248.4 / 244.8 ps
+     - -63.6 ps, -3.6 ps
+     - -39.4 ps
+     - 45.6 / 6.1 ps (``beat_row[7]`` to ``addr_in[7]``)
+     - 229.9 / 293.5 ps (``u_flush.bank_wdata[102]`` to ``wd_in[102]``)
+     - 177.8 / 217.3 ps (``rd_out[52]`` to ``written[52]``)
    * - 2
-     - 248.2 / 250.5 ps
-     - -57.7 ps, +2.3 ps
-     - -35.8 ps
-     - 37.7 / 2.0 ps (``beat_row[6]`` to ``addr_in[6]``)
-     - 245.2 / 302.9 ps (``u_flush.bank_wdata[91]`` to ``wd_in[91]``)
-     - 160.9 / 196.7 ps (``rd_out[36]`` to ``u_flush.entry_data[292]``)
+     - 248.4 / 250.5 ps
+     - -57.8 ps, +2.2 ps
+     - -35.9 ps
+     - 37.7 / 1.8 ps (``beat_row[6]`` to ``addr_in[6]``)
+     - 237.4 / 295.3 ps (``u_flush.bank_wdata[102]`` to ``wd_in[102]``)
+     - 160.1 / 196.0 ps (``rd_out[67]`` to ``u_flush.entry_data[323]``)
    * - 3
-     - 248.2 / 248.0 ps
-     - -60.2 ps, -0.2 ps
-     - -36.4 ps
-     - 36.9 / 0.6 ps (``beat_row[3]`` to ``addr_in[3]``)
-     - 196.3 / 256.5 ps (``g_bank[3].u_bank.beat_first`` to ``wd_in[8]``)
-     - 162.8 / 199.2 ps (``rd_out[36]`` to ``u_flush.entry_data[292]``)
+     - 248.4 / 248.0 ps
+     - -60.4 ps, -0.4 ps
+     - -36.5 ps
+     - 36.9 / 0.5 ps (``beat_row[3]`` to ``addr_in[3]``)
+     - 196.3 / 256.7 ps (``g_bank[3].u_bank.beat_first`` to ``wd_in[8]``)
+     - 162.0 / 198.5 ps (``rd_out[36]`` to ``u_flush.entry_data[292]``)
    * - 4
-     - 248.2 / 251.3 ps
-     - -56.9 ps, +3.1 ps
-     - -37.9 ps
-     - 40.9 / 3.0 ps (``beat_row[1]`` to ``addr_in[1]``)
-     - 202.4 / 259.3 ps (``g_bank[4].u_bank.beat_valid`` to ``addr_in[7]``)
-     - 172.0 / 210.0 ps (``rd_out[9]`` to ``written[9]``)
+     - 248.4 / 251.3 ps
+     - -57.0 ps, +3.0 ps
+     - -38.0 ps
+     - 40.9 / 2.9 ps (``beat_row[1]`` to ``addr_in[1]``)
+     - 202.5 / 259.5 ps (``g_bank[4].u_bank.beat_valid`` to ``addr_in[7]``)
+     - 172.0 / 210.1 ps (``rd_out[9]`` to ``written[9]``)
    * - 5
-     - 248.2 / 248.4 ps
-     - -59.8 ps, +0.2 ps
+     - 248.4 / 248.4 ps
+     - -59.9 ps, +0.1 ps
      - -35.2 ps
-     - 36.6 / 1.5 ps (``beat_row[1]`` to ``addr_in[1]``)
-     - 190.1 / 249.9 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
-     - 171.2 / 206.4 ps (``rd_out[3]`` to ``written[3]``)
+     - 36.6 / 1.4 ps (``beat_row[1]`` to ``addr_in[1]``)
+     - 189.8 / 249.7 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
+     - 171.2 / 206.5 ps (``rd_out[3]`` to ``written[3]``)
    * - 6
-     - 248.2 / 245.2 ps
-     - -63.0 ps, -3.0 ps
-     - -37.6 ps
-     - 40.0 / 2.5 ps (``beat_row[7]`` to ``addr_in[7]``)
-     - 178.8 / 241.8 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
-     - 172.8 / 210.4 ps (``rd_out[102]`` to ``written[102]``)
+     - 248.4 / 245.3 ps
+     - -63.1 ps, -3.1 ps
+     - -37.7 ps
+     - 40.0 / 2.4 ps (``beat_row[7]`` to ``addr_in[7]``)
+     - 178.5 / 241.6 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
+     - 172.8 / 210.5 ps (``rd_out[102]`` to ``written[102]``)
    * - 7
-     - 248.2 / 245.9 ps
-     - -62.3 ps, -2.3 ps
-     - -36.9 ps
-     - 50.5 / 13.6 ps (``beat_row[0]`` to ``addr_in[0]``)
-     - 177.0 / 239.3 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
+     - 248.4 / 246.0 ps
+     - -62.4 ps, -2.4 ps
+     - -37.0 ps
+     - 50.5 / 13.5 ps (``beat_row[0]`` to ``addr_in[0]``)
+     - 176.7 / 239.1 ps (``u_flush.bank_wdata[100]`` to ``wd_in[100]``)
      - 176.9 / 213.8 ps (``rd_out[2]`` to ``written[2]``)
 
 The offset was derived from placed timing with ideal clocks. The row and data registers of each bank reach
 its SRAM inputs with little hold slack at FF, against 50 ps of hold in the macro's view and a 10% derate on
-it, and with the pins at the mean the routed block would hold them by only 0.6 to 13.6 ps. Any tree skew that
+it, and with the pins at the mean the routed block would hold them by only 0.5 to 13.5 ps. Any tree skew that
 put the SRAM clock later than its registers would need two or three hold buffers on each of its 138 inputs.
 At FF an offset is about two thirds of its SS value, so 60 ps early at SS buys 35 to 39 ps there, and the
 inputs hold with 36.6 to 50.5 ps. The cost falls on setup into the SRAM inputs, mostly from
-``u_flush.bank_wdata``, which keeps 177.0 ps or more at SS, and on hold from the SRAM outputs, which keeps
-160.9 ps or more at FF.
+``u_flush.bank_wdata``, which keeps 176.7 ps or more at SS, and on hold from the SRAM outputs, which keeps
+160.1 ps or more at FF.
 
 An offset of 80 ps was tried first. Near the east banks no tree node led such a plan by 30 ps, and a branch
 from the root reached the pins 30 to 50 ps late. At 60 ps every pin is tapped from a third-level node of

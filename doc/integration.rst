@@ -77,7 +77,7 @@ Clocks
      - used only with ``test_mode`` high
 
 Each clock pin loads one BUFx8 beside the pin. The insertion delay from the ``core_clk`` pin to the mean
-of its registers is 308.2 ps at SS, and no ``core_clk`` sink is later than 350 ps. The ``cfg_clk`` tree is
+of its registers is 308.4 ps at SS, and no ``core_clk`` sink is later than 350 ps. The ``cfg_clk`` tree is
 balanced to the same mean. The top balances its own ``core_clk`` registers that talk to the block against
 this mean, since the port budgets count from it. The block's constraints carry the 20 ps cfg/core phase
 error as inter-clock uncertainty (80 ps setup and 28 ps hold between the two clocks). A larger error at the
@@ -182,14 +182,14 @@ alone. Signals of the block use M2 to M7, so M8 and M9 belong to the grid.
 
 The limit for static IR drop is 3% of 0.7 V, 21 mV, on each net from the bump to any cell, shared between the
 top and the block. The block is designed for 7 mV of it, which leaves 14 mV to the top's bumps and grid down
-to the block's M9 straps. Fed over its whole M9 straps, the block drops at most 6.1 mV on VDD and 5.0 mV on
-VSS, at the register files of the egress FIFO, so the split holds. How the drop was found and brought down
+to the block's M9 straps. Fed over its whole M9 straps, the block drops at most 6.1 mV on VDD, at a register file
+of the egress FIFO, and 5.8 mV on VSS, in the north band, so the split holds. How the drop was found and brought down
 is in the power-grid chapter.
 
 Power
 -----
 
-On the bench's sustained workload the block draws 72.1 mW at TT and 0.7 V, of which 56.7 mW are the eight
+On the bench's sustained workload the block draws 73.1 mW at TT and 0.7 V, of which 56.8 mW are the eight
 SRAMs and two register files. This is an estimate, because the macros have typical views only and their power
 is the view's figure with the specification's added power per macro. Leakage at SS is several times that at
 TT, so the power at the slow corner is higher.

@@ -248,8 +248,10 @@ away. In the rows between the register files a buffer of the core clock tree dre
 Measured drop
 -------------
 
-The sign-off IR check runs on the routed block at the 72 mW that its workload gives at TT with the macros'
-added power, fed over every M9 pin shape with ideal supplies.
+The sign-off IR check runs on the routed block at the power that its workload gives at TT with the macros'
+added power (72.1 mW on the first layout, 73.1 mW on the release layout), fed over every M9 pin shape with
+ideal supplies. The first column is the layout of commit ``cd65cbd``, with the mesh alone, and the second the
+release layout, whose figures the record run of the placement, routing, power, IR and slack checks wrote.
 
 .. list-table::
    :header-rows: 1
@@ -258,22 +260,20 @@ added power, fed over every M9 pin shape with ideal supplies.
      - Mesh alone
      - With the register file and channel straps
      - Share of 0.7 V
-     - Mean drop
      - Worst place
    * - VDD
      - 16.1 mV
      - 6.1 mV
      - 0.87%
-     - 1.7 mV
      - the VDD pin of the register file ``u_egress_fifo.u_high``
    * - VSS
      - 13.0 mV
-     - 5.0 mV
-     - 0.72%
-     - 1.4 mV
-     - the VSS pin of the register file ``u_egress_fifo.u_low``
+     - 5.8 mV
+     - 0.83%
+     - a cell of the north band at x = 172 um, y = 120 um
 
 With the mesh alone the worst drop was at the register files and twice the block's share. Their own straps
 and the channel straps bring both nets within the 7 mV of the block, so the split of the 21 mV limit holds
-as designed, with 14 mV left to the controller's grid. The worst drop is still at the register files, where
-the cuts and straps between M4 and M8 take most of it.
+as designed, with 14 mV left to the controller's grid. The worst VDD drop is still at the register files,
+where the cuts and straps between M4 and M8 take most of it, and the worst VSS drop is now in the logic of
+the north band, at the density that the grid was sized for.
