@@ -1,9 +1,17 @@
 name,figure,value
+ebro_xpe,bench_page_cycles,1024
+ebro_xpe,bench_stripe_change_cycles,5156
 ebro_xpe,cell_area_um2,7847.07
 ebro_xpe,core_area_um2,33966.2
 ebro_xpe,die_area_um2,34783.8
+ebro_xpe,die_aspect,1.5
+ebro_xpe,excepted_endpoints,112
+ebro_xpe,exceptions,16
 ebro_xpe,hold_slack_ns,0.008238
+ebro_xpe,max_delays_ns,3
 ebro_xpe,period_ns,1
 ebro_xpe,power_mw,73.0665
 ebro_xpe,setup_slack_ns,0.017601
+ebro_xpe,synth_cells,38320
+ebro_xpe,timed_endpoints,47844
 ebro_xpe,wire_length_um,723148
