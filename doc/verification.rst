@@ -672,9 +672,12 @@ tool and its job are described in ``tools/``.
    * - Netlist
      - Result
      - Proof time
-   * - routed design of the last complete layout
+   * - routed design of the layout before the closure changes
      - equivalent, no cell dropped or guessed (tap cells deleted first)
      - 11 s on four threads, 12 s for the whole target
+   * - routed design of the whole runs of commits ``7d36297`` and ``6402505``
+     - equivalent, no cell dropped or guessed (tap cells deleted first)
+     - 9 s on eight threads
    * - the same with one ``AND2x2`` turned into ``OR2x2``
      - fails, ``csr_arready`` differs
      - 69 s
@@ -699,5 +702,3 @@ Not covered
   arguments under Mutants, the proof of 98 is undecided and 7 has no proof.
 - The equivalence proofs hold ``scan_en`` at 0. Scan mode is covered only by
   the scan shift check.
-- The routed netlist was proved on the last complete layout. The release
-  layout needs the same run.

@@ -163,6 +163,15 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0
      - 19,700
      - not counted
+   * - `Whole run of the closure, SIGNOFF PASS <signoff.rst>`_
+     - sign-off
+     - +17.6
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 19,551
+     - 51,204
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.

@@ -174,3 +174,141 @@ failed only on its pending row, which the run showed to be empty::
 Its clock figures are a mean ``core_clk`` latency of 303.7 ps at SS, a port skew of 64.2 ps and a clock
 slew of 36.3 ps. The rows were removed from ``signoff/pending``. Every check has now passed on this block,
 but in two runs; one whole run that ends in SIGNOFF PASS has not been made.
+
+Whole runs of the closure
+-------------------------
+
+The layout was changed three ways before the whole run: the outline was frozen at its RTL-freeze figures,
+the register files got their own grid (``runs/ir_grid.rst``), and the skew schedule is landed by sizing its
+leaf drivers (``runs/schedule_margin.rst``). It was built from an empty folder in a clean checkout, stage by
+stage identical to the working build, and ``make signoff`` was run there.
+
+The first whole run, from commit ``5e23520`` with the release bars, failed the electrical check on long
+scan-enable branches and was stopped before its constraint audit. ``runs/slew_eco.rst`` gives the cause and
+the fix in the routed trim.
+
+The second whole run, from commit ``7d36297`` with the release bars (``make signoff
+SIGNOFF_FLAGS=--release``, 88 minutes for the command), passed every check but one. The audit of the
+constraints took 83 minutes in each mode at SS, within the time-out that ``patience = 10`` gives, and its
+four checks passed in the same run as the rest. The record check failed because ``runs/signoff.csv`` had
+been written by a run of the placement, routing, power, IR and slack checks alone, which leaves out the
+figures of the bench, the goals and the audit::
+
+    PASS  clocks       16 of 16 items passed, 5008 s
+    PASS  constrained  19 of 19 items passed, 5008 s
+    PASS  exceptions   3 of 3 items passed, 5008 s
+    PASS  sdc          23 of 23 items passed, 5009 s
+    PASS  goals        4 of 4 items passed, 0 s
+    FAIL  record       9 of 10 items passed, 0 s
+            fail listed: 8 figures are not in runs/signoff.csv (--record writes them): bench_page_cycles,
+            bench_stripe_change_cycles, die_aspect, excepted_endpoints, exceptions and 3 more
+    SIGNOFF FAIL ebro_xpe (not signed off): 28 passed; failed: record; not applicable: frozen, antenna,
+        rebuilt, levels, faults
+
+Every figure that it did compare lay on the recorded value, so the layout was the one recorded. The
+project's own checks that ``make signoff`` runs after the command all passed: floorplan, clocks after the
+tree and after routing, hold buffers, SLVT share, the scan shift through all 16 chains (974 cycles, no
+wrong bit), the four-state reset check on the RTL, the synthesized and the routed netlist, and the
+equivalence of the routed netlist with the RTL (proved in 9 s).
+
+The command refuses ``--record`` together with ``--release``, since a release compares its figures with the
+record. The third whole run, from commit ``6402505``, is therefore ``make signoff SIGNOFF_FLAGS=--record``,
+which writes every figure.
+
+It ended in ``SIGNOFF PASS``, with every figure equal to the second run's (the RTL simulation time aside),
+and the project's own checks passed again after it::
+
+    PASS  clocks       16 of 16 items passed, 4594 s
+    PASS  constrained  19 of 19 items passed, 4594 s
+    PASS  exceptions   3 of 3 items passed, 4594 s
+    PASS  sdc          23 of 23 items passed, 4595 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ebro_xpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The block is signed off on this run. A run with the release bars, which compares every figure with this
+record, has not been made yet. The tables below hold the figures of the second and third runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func
+     - SS
+     - +17.6
+     - +34.3
+   * - func
+     - TT
+     - +175.0
+     - +17.5
+   * - func
+     - FF
+     - +257.6
+     - +8.2
+   * - shift
+     - SS
+     - +748.6
+     - +34.3
+   * - shift
+     - TT
+     - +834.4
+     - +17.5
+   * - shift
+     - FF
+     - +880.0
+     - +8.2
+
+The worst setup path at SS runs from ``sched_status_ready`` to ``u_sched_if.queue_record[151]``, on its
+450 ps port budget. The worst hold path at FF is a scan hop from ``g_port[1].u_queue.g_entry[3].data[17]``
+to ``g_port[0].u_ingress.beat_data[114]/SI``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of commit ``cd65cbd``
+     - Layout of the closure
+   * - ``bench_page_cycles`` (goal at most 1,024)
+     - 1,024
+     - 1,024
+   * - ``bench_stripe_change_cycles``
+     - 5,156
+     - 5,156
+   * - Die, aspect (goals at most 34,800 um2, 1.499 to 1.501)
+     - 34,783.8 um2, 1.5
+     - 34,783.8 um2, 1.5
+   * - Placed cells, synthesized cells
+     - 50,311 and 38,320
+     - 51,204 and 38,320
+   * - Utilization of the core
+     - 57.8%
+     - 58.0%
+   * - Power at TT, of it the macros
+     - 72.1 mW, 56.7 mW
+     - 73.1 mW, 56.8 mW
+   * - Worst IR drop
+     - 16.1 mV (2.30%)
+     - 6.1 mV (0.87%)
+   * - Mean ``core_clk`` latency at SS, clock slew at TT
+     - 303.7 ps, 36.3 ps
+     - 306.1 ps, 38.1 ps
+   * - Port skew at SS, ``core_clk`` (at most 50 ps) and ``scan_clk`` (at most 500 ps)
+     - 16.1 ps, 64.2 ps
+     - 33.0 ps, 57.8 ps
+   * - Wire, vias
+     - 616,586 um, 542,992
+     - 723,148 um, 592,472
+   * - Router violations, DRC violations beside the stock markers
+     - 0 and 0
+     - 0 and 0
+   * - Coverage of lines and branches, mutants caught (all, control)
+     - 99.5%, 99.4%, 96.7%, 95.0%
+     - 99.5%, 99.4%, 96.7%, 95.0%
+
+The ``core_clk`` port skew doubled because the flush entries behind one clock gate now come 32 ps after the
+mean (see the clock-tree chapter). The wire grew by 17%
+with 548 more hold buffers and 318 more repair buffers, which the timing repair after the clock tree put
+in on this placement. Both layouts started from the same placement, and the repair took different turns.
