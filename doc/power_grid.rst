@@ -249,9 +249,9 @@ Measured drop
 -------------
 
 The sign-off IR check runs on the routed block at the power that its workload gives at TT with the macros'
-added power (72.1 mW on the first layout, 73.1 mW on the release layout), fed over every M9 pin shape with
+added power (72.1 mW on the first layout, 73.1 mW on the signed-off layout), fed over every M9 pin shape with
 ideal supplies. The first column is the layout of commit ``cd65cbd``, with the mesh alone, and the second the
-release layout, whose figures the record run of the placement, routing, power, IR and slack checks wrote.
+signed-off layout of the whole run of commit ``6402505``.
 
 .. list-table::
    :header-rows: 1
