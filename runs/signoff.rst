@@ -181,7 +181,9 @@ Whole runs of the closure
 The layout was changed three ways before the whole run: the outline was frozen at its RTL-freeze figures,
 the register files got their own grid (``runs/ir_grid.rst``), and the skew schedule is landed by sizing its
 leaf drivers (``runs/schedule_margin.rst``). It was built from an empty folder in a clean checkout, stage by
-stage identical to the working build, and ``make signoff`` was run there.
+stage identical to the working build, and ``make signoff`` was run there. The checkout was built again from
+an empty folder at commit ``b8ed8ae``, after the slew fix, and later commits changed no input of the layout,
+so the second and third runs found every stage up to date.
 
 The first whole run, from commit ``5e23520`` with the release bars, failed the electrical check on long
 scan-enable branches and was stopped before its constraint audit. ``runs/slew_eco.rst`` gives the cause and
