@@ -7,11 +7,12 @@ include tools/tools.mk
 include flow/flow.mk
 include model/murphi/model.mk
 include flow/handoff.mk
+include tb/formal/formal.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 
 # what CI runs on every landing
-ci: bench ci-flow equivalence early check-floorplan
+ci: bench proofs proofs-bad ci-flow equivalence early check-floorplan
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -24,7 +25,7 @@ early: build/flow/place/ebro_xpe.def
 signoff: gds handoff
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k check-floorplan check-clocks check-cells scan-check reset-check equivalence-routed || status=1; \
+	$(MAKE) -k check-floorplan check-clocks check-cells scan-check reset-check equivalence-routed proofs || status=1; \
 	exit $$status
 
 .PHONY: scan-check reset-check
