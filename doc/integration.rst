@@ -224,4 +224,5 @@ Known limitations
   applies its own derates, and flat timing with the block's netlist and SPEF is the reference.
 - The routed database is readable by the project's place-and-route tool only. The DEF serves the open tools.
 - Scan is checked in shift alone. No capture, no at-speed test and no pattern set come with the block.
-- Two mutants of the RTL survive the testbench, each with the argument given in the verification chapter.
+- Two mutants of the RTL survive the testbench. Each is proved equivalent on its own unit, under the assumptions that
+  the verification chapter gives, but not on the whole design.

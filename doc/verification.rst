@@ -472,43 +472,45 @@ are numbered as in the check's list.
      - ``stripes``, swapped slots
      - caught (records out of order)
 
-Mutant 7 changes no port. The core reads ``command_clear`` only in the
-cycle of ``command_run``, which the cfg phase detector raises so that the
-core samples the register at the first ``cfg_clk`` edge after the edge that
-took the write. ``cfg_clk`` is divided 2:1 from the source of ``core_clk``
-and is synchronous to it, so no other ``cfg_clk`` edge falls between the
-two, and at the sampling edge the changed register still holds the data
-loaded at the taking edge. Its other loads are overwritten before the next
-command. The split writes show that neither the order of address and data
-nor the value on the idle bus changes this. A difference needs two
-``cfg_clk`` edges within two core cycles, which the clocks rule out.
+Both survivors are equivalent to the RTL under legal inputs, and each has a
+property proof on its unit (``make proofs``, about three seconds). Each proof
+file also has a cover task that reaches the conditions it talks about, so
+neither holds by an empty premise. ``make proofs-bad`` runs each proof on a
+copy of its unit with a known fault, from ``tests/cases/``, and requires a
+failing trace from reset.
 
 Mutant 98 widens the restart to the idle, announce and restart steps of an
 egress job. The restart clears the bank request, the read in flight, the
 buffer count and valid flags and the FIFO write valid, and changes the step
-only in the copy and finish steps. In the three added steps every one of
-these registers is already 0, because the buffer is drained before the
-finish step ends and the other steps load nothing. A copy of the flush unit
-that printed them whenever a NAND-side reset met an egress job showed the
-new ``nand_reset`` phases reaching the idle step (8 cycles), the announce
-step (44 cycles) and the restart step (25 cycles), with all of them 0 each
-time.
+only in the copy and finish steps. The proof shows that in the three added
+steps no bank request is pending or loaded, no read is in flight and the
+buffer count and valid flags stay 0 without the restart, so the widened
+restart changes no register. It is a k-induction proof on the flush unit
+with every input free, except that a job never has the fourth kind, which
+the slot table cannot issue. Eighteen invariants make it inductive, among
+them that in the copy step of a read the request offset equals the sent
+offset plus the buffered, in-flight and requested words, and that in a fill
+the words taken equal the request offset plus the buffered words. The faulty
+copy keeps the buffer count through a restart and fails 13 steps from reset.
+The earlier attempt with the equivalence tool (``make mutant-proofs``, see
+``tools/``) compared a mutated copy with the RTL and stays undecided after
+1,500 s, because it must find the same invariants unaided.
 
-Both mutants are equivalent under legal inputs, and no bench can catch them.
-They stay survivors with the arguments above. A proof of mutant 98 was tried
-with the equivalence tool (``make mutant-proofs``, see ``tools/``): the RTL
-of the flush unit against a synthesized copy with the one line changed,
-both from a reset and with every input free. The same job on an unchanged
-copy passes in under a second. On the mutant the tool found no relation
-between the registers within a budget of 1,500 s (995 s of it for that
-search, on four threads), and the proof is undecided. The invariant it needs ties the read offset, the sent offset and
-the buffer count over a whole page. The argument for mutant 7 rests on the
-2:1 relation of two clocks, which a job with free clock inputs cannot state.
-One attempt put the CSR unit in a wrapper that made ``cfg_clk`` from
-``core_clk`` through a clock gate. It ended not equivalent on a trace in
-which ``cfg_clk`` rose at every ``core_clk`` edge and the CSR resets changed
-between ``cfg_clk`` edges, so the wrapper did not hold the relation, and the
-attempt was dropped.
+Mutant 7 loads ``command_clear`` from ``csr_wdata[0]`` at every ``cfg_clk``
+edge. The core reads the flag only in the cycle of ``command_run``. The proof
+shows that in that cycle the last ``cfg_clk`` edge is always the one that
+took the ``COMMAND`` write, so the mutant's flag and the RTL's were loaded
+from the same data. It runs on the CSR unit with ``cfg_clk`` divided 2:1 from
+``core_clk`` and each reset made by a register of its domain, as the reset
+synchronizers make it, and holds the core reset for two ``core_clk`` edges
+at least, which the shortest reset pulse of the interface chapter gives. The
+last condition is needed. With a core reset of one cycle between two
+``cfg_clk`` edges, the core clears ``command_seen`` while ``command_toggle``
+keeps its value, and a command taken before the reset runs a second time
+after the next ``cfg_clk`` edge, where the mutant's flag can differ. The
+faulty copy passes ``command_toggle`` through two synchronizer registers in
+the core domain, so that the command runs after the next ``cfg_clk`` edge,
+and fails 19 steps from reset.
 
 The check was run again with the new tests (``--only
 lock,design,bench,coverage,mutants``, about seven minutes on four threads).
@@ -698,7 +700,7 @@ Not covered
   a slot without end, is not tried.
 - The four-state check sends one page to egress but reaches neither the
   spill nor the fill path.
-- Mutants 7 and 98 survive. Both are equivalent under legal inputs by the
-  arguments under Mutants, the proof of 98 is undecided and 7 has no proof.
+- Mutants 7 and 98 survive the bench. Both are proved equivalent on their
+  unit under the assumptions given under Mutants, not on the whole design.
 - The equivalence proofs hold ``scan_en`` at 0. Scan mode is covered only by
   the scan shift check.
