@@ -51,9 +51,9 @@ What was run and what was not
 
 Run on the release layout: every check of the sign-off command, the project's floorplan, clock,
 hold-buffer and SLVT checks, the scan shift through all 16 chains, the four-state reset check on the RTL and
-both netlists, and the equivalence proof of the routed netlist. Not run: a scan capture test or any
-pattern set, flat timing with a top, antenna checks of the top's nets into the block's pins, and a proof of
-the two surviving mutants.
+both netlists, the equivalence proof of the routed netlist, and the property proofs of the two surviving
+mutants on their units. Not run: a scan capture test or any pattern set, flat timing with a top, antenna
+checks of the top's nets into the block's pins, and a proof of the two mutants on the whole design.
 
 Known limitations
 -----------------
@@ -62,8 +62,9 @@ Known limitations
   estimates.
 - The Liberty views of the block carry no derates and none of the exceptions given with ``-through`` or
   ``-to``.
-- Mutants 7 and 98 survive the testbench. The verification chapter gives the argument that each is
-  equivalent under legal inputs. The proof of 98 is undecided, and 7 has none.
+- Mutants 7 and 98 survive the testbench. Each is proved equivalent on its unit, under the assumptions
+  that the verification chapter gives (2:1 clocks and a core reset of two cycles at least for 7, legal job
+  kinds for 98).
 - The equivalence proofs hold ``scan_en`` at 0, and scan is checked in shift alone.
 - The Murphi models leave out resets, the FIFO's NAND side and the timing of spill and fill.
 - The ``core_clk`` port skew is 33 ps of the 50 ps allowed, at the flush entries behind one clock gate, and
