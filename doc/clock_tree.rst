@@ -78,7 +78,7 @@ arrival, as the port budgets count it. The unscheduled mean is the mean over the
      - +7.8 ps
      - -6.8 ps
 
-The figures come from ``scripts/check_clocks.tcl`` on the layout of the whole run of commit ``6402505``. The latest sinks after
+The figures come from ``scripts/check_clocks.tcl`` on the layout of the release run of commit ``547b1f2``. The latest sinks after
 routing are the ``u_flush.entry_data`` registers behind the clock gate of flush entry 2, whose branch runs
 through the south band beside the register files. They are 32 ps after the mean, against 16 ps on the layout
 before the register files got their own grid, because the branch's leaf nets came out longer once the
@@ -96,7 +96,7 @@ unscheduled mean and must land within 15 ps of its plan and within 120 ps of the
 ``flow/skew_schedule.tcl`` and checked by ``scripts/check_clocks.tcl`` after the tree and after routing.
 
 The table is the schedule view of the hand-off (``ebro_xpe_schedule.csv``), written by
-``flow/schedule_view.tcl`` from the routed and extracted layout of the whole run of commit ``6402505``, one session at SS and one
+``flow/schedule_view.tcl`` from the routed and extracted layout of the release run of commit ``547b1f2``, one session at SS and one
 at FF. Latency is from the ``core_clk`` pin, offsets are from the unscheduled mean (308.4 ps at SS and
 187.8 ps at FF), and each slack is given as built and as it would be with the pin at the mean, which is the
 built slack moved by the pin's offset at that corner. Startpoints are the bank's own registers unless a unit

@@ -4,7 +4,7 @@ Integration notes
 Ebro-XPE is placed once in the controller as a hard block, beside the write-buffer manager, with its north
 edge facing the buffer manager, its south edge facing the channel scheduler and the NAND channels, and its
 west edge facing the clock and reset block and the configuration bus. The views that the top reads are listed
-in the hand-off chapter. Figures below come from the whole run of commit ``6402505`` recorded in ``runs/signoff.rst`` unless
+in the hand-off chapter. Figures below come from the release run of commit ``547b1f2`` recorded in ``runs/signoff.rst`` unless
 another run is named.
 
 Outline and pins

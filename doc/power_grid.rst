@@ -251,7 +251,7 @@ Measured drop
 The sign-off IR check runs on the routed block at the power that its workload gives at TT with the macros'
 added power (72.1 mW on the first layout, 73.1 mW on the signed-off layout), fed over every M9 pin shape with
 ideal supplies. The first column is the layout of commit ``cd65cbd``, with the mesh alone, and the second the
-signed-off layout of the whole run of commit ``6402505``.
+signed-off layout of the release run of commit ``547b1f2``.
 
 .. list-table::
    :header-rows: 1

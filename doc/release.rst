@@ -7,13 +7,10 @@ models, the routed block on ASAP7 at 1.0 GHz and the views that the top reads.
 Status
 ------
 
-The release candidate is commit ``6402505``. One whole ``make signoff`` from a clean checkout of it, with
-the layout built from an empty folder, ended in ``SIGNOFF PASS``, and every check of the project passed after
-it (``runs/signoff.rst``). That run wrote the record of figures, which the command does only in a run
-without the release bars. The run with the release bars (``make signoff SIGNOFF_FLAGS=--release``), which
-compares every figure with that record, has not been made, so 1.0 is signed off but not yet released. An
-earlier whole run with the release bars, of commit ``7d36297`` on the same layout, passed every check but the
-record, whose file then lacked the figures of the bench, the goals and the constraint audit.
+Release 1.0 is commit ``547b1f2``. One whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
+of it, with the build folder empty, ended in ``SIGNOFF PASS`` with the release bars, and every check of the
+project passed after it (``runs/signoff.rst``). The record check of that run compared every figure with the
+record that the whole run of commit ``6402505`` had written on the same layout, and found each one equal.
 
 Contents
 --------
@@ -40,7 +37,7 @@ Contents
 Figures
 -------
 
-The figures are those of the whole run named under Status, with the table of every target in the README
+The figures are those of the release run named under Status, with the table of every target in the README
 and the run's tables in ``runs/signoff.rst``. In short: setup slack +17.6 ps and hold slack +8.2 ps at
 the worst corner, IR drop 6.1 mV of the 21 mV allowed, no DRC, LVS, antenna or router violation, 1,024
 cycles a page on the workload, 73.1 mW on the workload at TT (an estimate, since the macros have typical

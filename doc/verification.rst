@@ -680,6 +680,9 @@ tool and its job are described in ``tools/``.
    * - routed design of the whole runs of commits ``7d36297`` and ``6402505``
      - equivalent, no cell dropped or guessed (tap cells deleted first)
      - 9 s on eight threads
+   * - the same layout in the release run of commit ``547b1f2``
+     - equivalent, no cell dropped or guessed (tap cells deleted first)
+     - 6 s on eight threads
    * - the same with one ``AND2x2`` turned into ``OR2x2``
      - fails, ``csr_arready`` differs
      - 69 s

@@ -172,6 +172,15 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0
      - 19,551
      - 51,204
+   * - `Release run of 1.0, SIGNOFF PASS with the release bars <signoff.rst>`_
+     - sign-off
+     - +17.6
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 19,551
+     - 51,204
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.

@@ -229,7 +229,8 @@ and the project's own checks passed again after it::
     SIGNOFF PASS ebro_xpe: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The block is signed off on this run. A run with the release bars, which compares every figure with this
-record, has not been made yet. The tables below hold the figures of the second and third runs.
+record, followed as the release run below. The tables below hold the figures of the second and third runs, which
+the release run repeated.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +315,29 @@ The ``core_clk`` port skew doubled because the flush entries behind one clock ga
 mean (see the clock-tree chapter). The wire grew by 17%
 with 548 more hold buffers and 318 more repair buffers, which the timing repair after the clock tree put
 in on this placement. Both layouts started from the same placement, and the repair took different turns.
+
+Release run
+-----------
+
+Commit ``547b1f2`` adds the property proofs of the two surviving mutants to the project's own checks and
+changes no input of the layout, the constraints or the bench. From a clean checkout of it, with the build
+folder empty, ``make signoff SIGNOFF_FLAGS=--release JOBS=8`` built the layout to GDS and the hand-off views,
+ran the command with the release bars and then the project's own checks. The whole target took 88 minutes,
+78 of them in the command. Every stage's DEF equals that of the signed-off layout, and the record check
+compared all 16 figures of ``runs/signoff.csv`` and found each one exactly equal::
+
+    PASS  clocks       16 of 16 items passed, 4682 s
+    PASS  constrained  19 of 19 items passed, 4682 s
+    PASS  exceptions   3 of 3 items passed, 4682 s
+    PASS  sdc          23 of 23 items passed, 4686 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ebro_xpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The report names the run a release run with nothing left unrun. The own checks that followed all passed:
+floorplan, clocks after the tree and after routing (latest sink 340.6 ps, skew 44.6 ps, banks -57.0 to
+-63.6 ps against a plan of -60 ps), hold buffers 6.49%, SLVT 0%, the scan shift through all 16 chains,
+the four-state reset check on the RTL and both netlists (0 unknown in 7,343 checks each), the equivalence
+of the routed netlist (6 s) and the two property proofs with their cover tasks. The skew schedule view of
+this run equals the table in the clock-tree chapter. Release 1.0 is marked at commit ``547b1f2``.
+
