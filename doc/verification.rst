@@ -487,7 +487,7 @@ steps no bank request is pending or loaded, no read is in flight and the
 buffer count and valid flags stay 0 without the restart, so the widened
 restart changes no register. It is a k-induction proof on the flush unit
 with every input free, except that a job never has the fourth kind, which
-the slot table cannot issue. Eighteen invariants make it inductive, among
+the slot table cannot issue. Twenty-one invariants make it inductive, among
 them that in the copy step of a read the request offset equals the sent
 offset plus the buffered, in-flight and requested words, and that in a fill
 the words taken equal the request offset plus the buffered words. The faulty
