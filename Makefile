@@ -8,6 +8,7 @@ include flow/flow.mk
 include model/murphi/model.mk
 include flow/handoff.mk
 include tb/formal/formal.mk
+include eco/eco.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 

@@ -1,0 +1,99 @@
+include = "signoff/ebro_xpe.limits.toml"
+name = "ebro_xpe_eco"
+design = "build/eco/src/design.json"
+# the exception audit traces each of about 1,500 ports one by one on the extracted design, about two hours at SS
+patience = 10
+related_clocks = [["cfg_clk", "core_clk"]]
+
+[files]
+synth = "build/eco/synth/ebro_xpe.v"
+def = "build/eco/final/ebro_xpe.def"
+gds = "build/eco/final/ebro_xpe.gds"
+odb = "build/eco/final/ebro_xpe.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/src/tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.*"]
+reason = "Gray-coded FIFO pointers between core_clk and nand_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "nand_rst_n"]
+modes = ["func"]
+reason = "reset pins are asynchronous outside the block and enter through two-register synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_nand_reset_sync.stage2"]
+reason = "each side of the egress FIFO is also reset by the other side's reset, brought over by a two-register synchronizer"
+
+# ports that switch get the buffer manager's and scheduler's typical driver and load
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan ports in shift, 20% of the scan clock period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp", "sched_status_data[10]", "sched_status_data[11]", "sched_status_data[12]", "sched_status_data[13]", "sched_status_data[14]", "sched_status_data[15]", "sched_status_data[16]", "sched_status_data[17]", "sched_status_data[18]"]
+reason = "every AXI4-Lite access answers OKAY, and status record bits 18:10 are reserved and always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata", "csr_wstrb", "sched_cmd_data"]
+reason = "registers are whole words, only bits 1:0 of a write are defined, and command bits 36:0 are reserved"
+
+# revision 1.1 is an ECO on the routed database of 1.0, which the build makes from the frozen sources
+[frozen]
+start = "build/flow/final/ebro_xpe.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# the gates that the netlist comparison finds unread once the cones are copied (its report lists them), and
+# the fill, which is placed again around the new cells
+except = ["FILLER_*", "_53237_", "_53234_", "_53232_", "_53231_", "_53228_", "_53225_", "_53223_", "_53222_", "_53220_", "_53219_", "_53218_", "_53216_", "_53215_", "hold8288", "_53213_", "_53210_", "_53253_", "_53252_", "_53251_", "_53250_", "_53249_", "_53248_", "_53246_", "_53244_", "_53243_", "_53240_", "_53207_", "_53206_", "_53205_", "_53011_", "_53010_", "_53009_", "_53008_"]
+reason = "the ECO removes the old counter gates that nothing reads any more, and fill is placed again around the new cells"
+
+# goals from the ECO plan: 43 gates copied, 33 swept, no start cell moved, 146 nets whose pins change
+[[goal]]
+figure = "cells_added"
+max = 43
+
+[[goal]]
+figure = "cells_removed"
+max = 33
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 146
