@@ -47,24 +47,36 @@ equivalence: build/flow/global/ebro_xpe.odb build/flow/synth/ebro_xpe.v
 # equivalence of the routed netlist, with clock trees, repair and trim, with the RTL. The tap cells carry only
 # supply pins and are deleted from the copy, so that the job can run with no_guess and refuse any other cell
 # that it would drop. A verdict other than EQUIVALENT, an undecided one included, fails.
+# prove_routed: netlist, RTL files, synthesis stages for hints, work folder
+define prove_routed
+	rm -rf $(4) && mkdir -p $(4)/in
+	gatesyn ref --top ebro_xpe $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
+		-o $(4)/in/ref.v $(2) > $(4)/ref.log 2>&1 || (tail -20 $(4)/ref.log; false)
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
+		-e '/^ *TAPCELL_ASAP7_75t_R [^ ]* ();$$/d' $(1) > $(4)/in/net.v
+	@echo "$$(grep -c '^ *TAPCELL_ASAP7_75t_R ' $(1)) tap cells deleted from $(1)"
+	cp -r $(3) $(4)/in/stages
+	python3 tools/eqcheck_job.py --threads $(EQUIV_THREADS) --no-guess $(LIBERTY_SLOW) > $(4)/job.yaml
+	cd $(4) && $(PROVE) --config job.yaml > eqcheck.log 2>&1 || (tail -1 eqcheck.log; false)
+	@grep -q 'Verdict: EQUIVALENT (exit 0)' $(4)/eqcheck.log || (tail -1 $(4)/eqcheck.log; false)
+	@tail -1 $(4)/eqcheck.log
+	@python3 -c 'import json, sys; print("proof took %.0f s" % json.load(sys.stdin)["resources"]["wall_s"])' \
+		< $(4)/eqcheck_report.json
+endef
+
 ROUTED_NETLIST ?= build/flow/final/ebro_xpe.v
 ROUTED_EQUIV_DIR = $(realpath build)/flow/eqcheck_routed
 
-.PHONY: equivalence-routed
+.PHONY: equivalence-routed eco-equivalence-routed
 equivalence-routed: build/flow/final/ebro_xpe.odb build/flow/synth/ebro_xpe.v
-	rm -rf $(ROUTED_EQUIV_DIR) && mkdir -p $(ROUTED_EQUIV_DIR)/in
-	gatesyn ref --top ebro_xpe $(addprefix --lib ,$(LIBERTY_SLOW)) --remove-port scan_out \
-		-o $(ROUTED_EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(ROUTED_EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(ROUTED_EQUIV_DIR)/ref.log; false)
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[15:0\] scan_out;/ wire [15:0] scan_out;/' \
-		-e '/^ *TAPCELL_ASAP7_75t_R [^ ]* ();$$/d' $(ROUTED_NETLIST) > $(ROUTED_EQUIV_DIR)/in/net.v
-	@echo "$$(grep -c '^ *TAPCELL_ASAP7_75t_R ' $(ROUTED_NETLIST)) tap cells deleted from $(ROUTED_NETLIST)"
-	cp -r build/flow/synth/stages $(ROUTED_EQUIV_DIR)/in/stages
-	python3 tools/eqcheck_job.py --threads $(EQUIV_THREADS) --no-guess $(LIBERTY_SLOW) > $(ROUTED_EQUIV_DIR)/job.yaml
-	cd $(ROUTED_EQUIV_DIR) && $(PROVE) --config job.yaml > eqcheck.log 2>&1 || (tail -1 eqcheck.log; false)
-	@grep -q 'Verdict: EQUIVALENT (exit 0)' $(ROUTED_EQUIV_DIR)/eqcheck.log || (tail -1 $(ROUTED_EQUIV_DIR)/eqcheck.log; false)
-	@tail -1 $(ROUTED_EQUIV_DIR)/eqcheck.log
-	@python3 -c 'import json, sys; print("proof took %.0f s" % json.load(sys.stdin)["resources"]["wall_s"])' \
-		< $(ROUTED_EQUIV_DIR)/eqcheck_report.json
+	$(call prove_routed,$(ROUTED_NETLIST),$(RTL_FILES),build/flow/synth/stages,$(ROUTED_EQUIV_DIR))
+
+# the ECO's routed netlist against the patched RTL, with the hints of its synthesis
+ECO_ROUTED_NETLIST ?= build/eco/final/ebro_xpe.v
+ECO_EQUIV_DIR ?= $(realpath build)/eco/eqcheck_routed
+
+eco-equivalence-routed: build/eco/final/ebro_xpe.odb build/eco/synth/ebro_xpe.v
+	$(call prove_routed,$(ECO_ROUTED_NETLIST),$(ECO_RTL_FILES),build/eco/synth/stages,$(ECO_EQUIV_DIR))
 
 # surviving mutants against the RTL, each on a mutated copy of its unit from a reset. An undecided proof fails.
 MUTANT_PROOFS ?= 98
