@@ -13,7 +13,7 @@ include eco/eco.mk
 .PHONY: ci bench mutants early check-floorplan signoff
 
 # what CI runs on every landing
-ci: bench proofs proofs-bad ci-flow equivalence early check-floorplan
+ci: bench eco-bench proofs proofs-bad ci-flow equivalence early check-floorplan
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench
@@ -21,13 +21,35 @@ bench:
 early: build/flow/place/ebro_xpe.def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/flow/place/ebro_xpe.def --out build/signoff/early
 
-# whole sign-off from a clean checkout: the flow to GDS, the command, and the project's own checks. A release
-# run adds SIGNOFF_FLAGS=--release.
-signoff: gds handoff
+# whole sign-off from a clean checkout: 1.0 and its ECO to GDS and hand-off views, the command on both
+# configurations side by side, and the project's own checks on both layouts. A release run adds
+# SIGNOFF_FLAGS=--release, and ECO_SIGNOFF_FLAGS=--record renews the ECO's figures alone.
+SIGNOFF_JOBS ?= 7
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+signoff: gds handoff eco-gds eco-handoff
+	@mkdir -p build/signoff
+	@echo "signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full || status=1; \
-	$(MAKE) -k check-floorplan check-clocks check-cells scan-check reset-check equivalence-routed proofs || status=1; \
+	( $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1; \
+		echo $$? > build/signoff/full.status; echo "signoff: 1.0 command ended at $$(date -u +%T)" ) & \
+	( $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/eco > build/signoff/eco.log 2>&1; \
+		echo $$? > build/signoff/eco.status; echo "signoff: 1.1 command ended at $$(date -u +%T)" ) & \
+	$(MAKE) -k own-checks TOOL_THREADS=4 EQUIV_THREADS=4 || status=1; \
+	echo "signoff: own checks ended at $$(date -u +%T)"; \
+	wait; \
+	tail -1 build/signoff/full.log; tail -1 build/signoff/eco.log; \
+	[ "$$(cat build/signoff/full.status)" = 0 ] || status=1; \
+	[ "$$(cat build/signoff/eco.status)" = 0 ] || status=1; \
 	exit $$status
+
+# the project's own checks on both layouts, and the rebuilt 1.0 against the release
+.PHONY: own-checks check-release-defs
+own-checks: check-release-defs check-floorplan check-clocks check-cells scan-check reset-check equivalence-routed \
+	proofs eco-checks
+
+check-release-defs: build/flow/final/ebro_xpe.def
+	grep -v '^#' runs/release-1.0-defs.md5 | md5sum -c -
 
 .PHONY: scan-check reset-check
 scan-check: build/flow/final/ebro_xpe.def

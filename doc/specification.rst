@@ -239,3 +239,32 @@ chapter, and M8 and M9 straps continue the top's grid. The SRAMs' M4 power
 pins are reached by M5 straps over each macro. The power-grid chapter derives
 the strap widths and pitches from the 3% drop limit with the macro power
 counted as sign-off counts it.
+
+Revision 1.1
+------------
+
+Revision 1.1 changes two registers of release 1.0 and nothing else. The
+Configuration registers section of the interface chapter gives both
+revisions.
+
+``STRIPE_ERRORS`` saturates at 0xFFFF instead of wrapping. Firmware reads it
+after a burst of refused beats to learn how many were refused, and in 1.0 a
+count that passed 0xFFFF wrapped to a small number, which under-reported the
+errors. A count of 0xFFFF now means that at least that many beats were refused
+since the last clear or core reset. The clear, including its rule for a
+refused beat in the same cycle, is that of 1.0, and the other counters still
+wrap.
+
+``ID`` reads version 1 in bits 15:8, where 1.0 reads 0, so that firmware and
+tests can tell the two revisions apart and expect the counter rule that
+applies.
+
+Both changes are combinational. The version is a constant, and the saturation
+is a carry test in front of the existing counter register, so no flop is
+added. The ports, the register map, the flops, the clocks and the floorplan
+stay those of 1.0, so that chip integration keeps its views of the block
+(outline, pins and clocks). For the same reason the change is made as an ECO
+on the placed and routed database of release 1.0 rather than as a new layout.
+The new cells go into free sites, every other cell keeps its place, and only
+the nets whose pins change are routed again. The frozen RTL of 1.0 is not
+edited, and 1.1 is built from a patched copy of it.

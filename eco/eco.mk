@@ -53,14 +53,25 @@ build/eco/plan/plan.txt: build/eco/work/plan.md5
 	@mv $@.new $@
 
 # the ECO on the routed database of 1.0: copied cones, swept gates, new cells placed and their nets routed
-INPUTS_ECO_final = eco/eco.tcl flow/open_modes.tcl flow/extract.tcl constraints/shift.sdc $(FLOW_COMMON) \
+INPUTS_ECO_final = eco/eco.tcl eco/eco.mk flow/open_modes.tcl flow/extract.tcl constraints/shift.sdc $(FLOW_COMMON) \
 	build/eco/plan/plan.txt build/flow/final/ebro_xpe.def
 
 build/eco/work/final.md5: build/eco/plan/plan.txt build/flow/final/ebro_xpe.odb
 
+# a copied cell whose own pins share nets can leave the router no clean access while its neighbours are held,
+# so the stage is run again with the new cells started from places moved by a row, until a route is clean
+ECO_SHIFTS := 0,0 0,-270 0,270 0,-540 0,540
+
 build/eco/final/ebro_xpe.odb: build/eco/work/final.md5
 	@mkdir -p $(@D)
-	$(PLACE_ROUTE) eco/eco.tcl > build/eco/final/stage.log 2>&1 || (tail -20 build/eco/final/stage.log; false)
+	@for shift in $(ECO_SHIFTS); do \
+		ECO_SHIFT="$$(echo $$shift | tr , ' ')" $(PLACE_ROUTE) eco/eco.tcl > build/eco/final/stage.log 2>&1 \
+			|| { tail -20 build/eco/final/stage.log; exit 1; }; \
+		violations=$$(grep -c "violation type" build/eco/final/drc.rpt); \
+		cp build/eco/final/stage.log build/eco/final/stage_$$shift.log; \
+		echo "eco: new cells started $$shift nm from their centre of connections, $$violations routing violations"; \
+		[ $$violations -eq 0 ] && break; \
+	done; true
 	@grep "^eco:" build/eco/final/stage.log
 
 build/eco/final/ebro_xpe.def build/eco/final/ebro_xpe.v: build/eco/final/ebro_xpe.odb
@@ -75,3 +86,66 @@ eco-synth: build/eco/synth/ebro_xpe.v
 eco-plan: build/eco/plan/plan.txt
 eco-layout: build/eco/final/ebro_xpe.odb
 eco-gds: build/eco/final/ebro_xpe.gds
+
+# hand-off views of the ECO, made by the rules of 1.0 in a folder whose build/flow/final is the ECO's
+ECO_VIEW_ROOT := build/eco/view
+
+$(ECO_VIEW_ROOT)/build/flow/final:
+	mkdir -p $(ECO_VIEW_ROOT)/build/flow build/eco/handoff
+	ln -sfn $(CURDIR)/flow $(ECO_VIEW_ROOT)/flow
+	ln -sfn $(CURDIR)/constraints $(ECO_VIEW_ROOT)/constraints
+	ln -sfn $(CURDIR)/scripts $(ECO_VIEW_ROOT)/scripts
+	ln -sfn $(abspath build/eco/handoff) $(ECO_VIEW_ROOT)/build/handoff
+	ln -sfn $(abspath build/eco/final) $@
+
+.PHONY: eco-handoff
+eco-handoff: build/eco/final/ebro_xpe.gds $(ECO_VIEW_ROOT)/build/flow/final
+	$(MAKE) --no-print-directory -C $(ECO_VIEW_ROOT) -f flow/handoff.mk handoff PLACE_ROUTE="$(PLACE_ROUTE)"
+
+# the project's own checks on the ECO layout
+.PHONY: eco-checks eco-check-floorplan eco-check-clocks eco-check-cells eco-scan-check eco-reset-check eco-proofs \
+	eco-schedule-check
+eco-checks: eco-check-floorplan eco-check-clocks eco-check-cells eco-scan-check eco-reset-check \
+	eco-equivalence-routed eco-proofs eco-schedule-check
+
+eco-check-floorplan: build/eco/final/ebro_xpe.def
+	CHECK_DEF=$< $(PLACE_ROUTE) scripts/check_floorplan.tcl > build/eco/final/check_floorplan.log 2>&1 || (grep -v "^read \|^\[" build/eco/final/check_floorplan.log | tail -15; false)
+	@grep "^PASS\|^FAIL\|^check_floorplan" build/eco/final/check_floorplan.log
+
+eco-check-clocks: build/eco/final/ebro_xpe.def
+	CHECK_DEF=$< CHECK_EXTRACT=1 $(PLACE_ROUTE) scripts/check_clocks.tcl > build/eco/final/check_clocks.log 2>&1 || (grep "^PASS\|^FAIL\|rror" build/eco/final/check_clocks.log; false)
+	@grep "^PASS\|^FAIL\|^check_clocks" build/eco/final/check_clocks.log
+
+eco-check-cells: build/eco/final/ebro_xpe.def
+	CHECK_DEF=$< $(PLACE_ROUTE) scripts/check_hold_share.tcl > build/eco/final/check_hold_share.log 2>&1 || (grep "^FAIL\|rror" build/eco/final/check_hold_share.log; false)
+	@grep "^PASS" build/eco/final/check_hold_share.log
+	CHECK_DEF=$< $(PLACE_ROUTE) scripts/check_vt_share.tcl > build/eco/final/check_vt_share.log 2>&1 || (grep "^FAIL\|rror" build/eco/final/check_vt_share.log; false)
+	@grep "^PASS" build/eco/final/check_vt_share.log
+
+eco-scan-check: build/eco/final/ebro_xpe.def
+	SCAN_CHECK_DIR=build/eco/verify/scan scripts/scan_shift_check.sh $<
+
+eco-reset-check: build/eco/synth/ebro_xpe.v build/eco/final/ebro_xpe.odb
+	RESET_X_DIR=build/eco/verify/reset_x tools/sim/reset_x_check.sh rtl $(ECO_COPY)/rtl \
+		netlist build/eco/synth/ebro_xpe.v netlist build/eco/final/ebro_xpe.v
+
+eco-proofs: $(ECO_COPY)/design.json
+	$(MAKE) --no-print-directory proof-restart PROOF_UNIT=$(ECO_COPY)/rtl/xpe_flush.sv PROOF_DIR=build/formal/eco_restart
+	$(MAKE) --no-print-directory proof-command PROOF_UNIT=$(ECO_COPY)/rtl/xpe_csr.sv PROOF_DIR=build/formal/eco_command
+
+# the SRAM clock pins of the ECO against those of 1.0
+eco-schedule-check: build/handoff/ebro_xpe_schedule.csv eco-handoff
+	python3 eco/compare_schedule.py build/handoff/ebro_xpe_schedule.csv build/eco/handoff/ebro_xpe_schedule.csv
+
+# a bad ECO, with the cone of STRIPE_ERRORS bit 15 left out of the plan: the routed netlist must differ from the
+# patched RTL
+.PHONY: eco-bad-cone
+eco-bad-cone: build/eco/plan/plan.txt build/eco/final/ebro_xpe.odb
+	rm -rf build/eco/bad_cone && mkdir -p build/eco/bad_cone
+	grep -v '^sink u_csr.stripe_errors\\\[15\\\]' build/eco/plan/plan.txt > build/eco/bad_cone/plan.txt
+	@echo "eco-bad-cone: $$(diff build/eco/plan/plan.txt build/eco/bad_cone/plan.txt | grep -c '^<') plan line left out"
+	ECO_PLAN=build/eco/bad_cone/plan.txt ECO_OUT=build/eco/bad_cone $(PLACE_ROUTE) eco/eco.tcl > build/eco/bad_cone/stage.log 2>&1
+	! $(MAKE) --no-print-directory eco-equivalence-routed ECO_ROUTED_NETLIST=build/eco/bad_cone/ebro_xpe.v \
+		ECO_EQUIV_DIR=$(abspath build/eco/bad_cone/eqcheck)
+	grep -q "Verdict: NOT-EQUIVALENT" build/eco/bad_cone/eqcheck/eqcheck.log
+	@echo "eco-bad-cone: the equivalence refuses the ECO without the cone, as it must"

@@ -2,7 +2,8 @@ set stage_input build/flow/final/ebro_xpe.odb
 source flow/open_modes.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
-set out build/eco/final
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "build/eco/final"}]
+set plan_file [expr {[info exists ::env(ECO_PLAN)] ? $::env(ECO_PLAN) : "build/eco/plan/plan.txt"}]
 file mkdir $out
 set changes [open $out/changes.txt w]
 
@@ -19,7 +20,8 @@ global_route -start_incremental
 # copied cones
 set touched {}
 set added {}
-set plan [open build/eco/plan/plan.txt]
+set added_names {}
+set plan [open $plan_file]
 set lines [split [string trim [read $plan]] \n]
 close $plan
 proc plan_net {kind name} {
@@ -40,6 +42,7 @@ foreach line $lines {
             lassign $fields - name master source
             set inst [odb::dbInst_create $block [$db findMaster $master] $name]
             lappend added $inst
+            lappend added_names $name
             puts $changes "added $name $master copy of $source"
         }
         connect {
@@ -126,6 +129,11 @@ foreach name [dict keys $touched] {
     }
 }
 puts "eco: $removed cells swept"
+set added [lmap name $added_names {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set inst
+}]
 
 # new cells at the middle of the cells that drive them and that they drive, then legalized with every
 # start cell locked
@@ -152,11 +160,21 @@ foreach pass {1 2 3} {
         }
     }
 }
+# a later try starts the new cells from places moved by ECO_SHIFT (x y in nm)
+if {[info exists ::env(ECO_SHIFT)]} {
+    lassign $::env(ECO_SHIFT) dx dy
+    foreach inst $added {
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    }
+}
 foreach inst [$block getInsts] {
     if {[dict exists $start [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
+# two free sites on each side of a new cell leave its pins room on M2 between the held wires
+set_placement_padding -instances [lmap inst $added { get_cells [$inst getName] }] -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -198,7 +216,60 @@ foreach name [lsort [dict keys $touched]] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
+
+# the router rips up neighbours to repair its first routes, so every other net near the changed ones is held
+# as special wiring while they are routed, and its own wire is put back afterwards
+set xs {}
+set ys {}
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+}
+set margin 15000
+set window [odb::Rect [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+    [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+set held {}
+set shape [odb::dbShape]
+set shapes [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![$window intersects [$wire getBBox]]} continue
+    set special [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            lassign [$shape getViaXY] x y
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire $special
+}
+puts "eco: [expr {[llength $held] / 3}] nets near the change held while it is routed"
+
 detailed_route -output_drc $out/drc.rpt -verbose 1
+
+foreach {net wire special} $held {
+    odb::dbSWire_destroy $special
+    $net clearSpecial
+    if {[$net getWire] ne "NULL"} {
+        error "eco: held net [$net getName] was routed"
+    }
+    $wire attach $net
+}
 check_antennas -report_file $out/antenna.txt
 close $changes
 

@@ -1,7 +1,8 @@
 include = "signoff/ebro_xpe.limits.toml"
 design = "design.json"
-# the exception audit traces each of about 1,500 ports one by one on the extracted design, about two hours at SS
-patience = 10
+# the exception audit traces each of about 1,500 ports one by one on the extracted design. It took 78 minutes
+# here and 198 on a slower machine, so the time-outs are set for a machine half as fast again as that one.
+patience = 20
 related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]

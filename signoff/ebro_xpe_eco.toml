@@ -1,15 +1,15 @@
 include = "signoff/ebro_xpe.limits.toml"
 name = "ebro_xpe_eco"
 design = "build/eco/src/design.json"
-# the exception audit traces each of about 1,500 ports one by one on the extracted design, about two hours at SS
-patience = 10
+# the exception audit traces each of about 1,500 ports one by one on the extracted design. It took 78 minutes
+# here and 198 on a slower machine, so the time-outs are set for a machine half as fast again as that one.
+patience = 20
 related_clocks = [["cfg_clk", "core_clk"]]
 
 [files]
 synth = "build/eco/synth/ebro_xpe.v"
 def = "build/eco/final/ebro_xpe.def"
 gds = "build/eco/final/ebro_xpe.gds"
-odb = "build/eco/final/ebro_xpe.odb"
 
 [[mode]]
 name = "func"
@@ -74,12 +74,11 @@ reason = "registers are whole words, only bits 1:0 of a write are defined, and c
 
 # revision 1.1 is an ECO on the routed database of 1.0, which the build makes from the frozen sources
 [frozen]
-start = "build/flow/final/ebro_xpe.odb"
+start = "build/flow/final/ebro_xpe.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# the gates that the netlist comparison finds unread once the cones are copied (its report lists them), and
-# the fill, which is placed again around the new cells
-except = ["FILLER_*", "_53237_", "_53234_", "_53232_", "_53231_", "_53228_", "_53225_", "_53223_", "_53222_", "_53220_", "_53219_", "_53218_", "_53216_", "_53215_", "hold8288", "_53213_", "_53210_", "_53253_", "_53252_", "_53251_", "_53250_", "_53249_", "_53248_", "_53246_", "_53244_", "_53243_", "_53240_", "_53207_", "_53206_", "_53205_", "_53011_", "_53010_", "_53009_", "_53008_"]
-reason = "the ECO removes the old counter gates that nothing reads any more, and fill is placed again around the new cells"
+# the gates that the netlist comparison finds unread once the cones are copied (its report lists them)
+except = ["_53237_", "_53234_", "_53232_", "_53231_", "_53228_", "_53225_", "_53223_", "_53222_", "_53220_", "_53219_", "_53218_", "_53216_", "_53215_", "hold8288", "_53213_", "_53210_", "_53253_", "_53252_", "_53251_", "_53250_", "_53249_", "_53248_", "_53246_", "_53244_", "_53243_", "_53240_", "_53207_", "_53206_", "_53205_", "_53011_", "_53010_", "_53009_", "_53008_"]
+reason = "the ECO removes the gates of the old counter update that nothing reads any more"
 
 # goals from the ECO plan: 43 gates copied, 33 swept, no start cell moved, 146 nets whose pins change
 [[goal]]
@@ -97,3 +96,8 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 146
+
+# a saturation compare one count off in the patched copy must fail the bench
+[[fault]]
+patch = "tests/cases/eco_saturation_off_by_one.patch"
+fails = "bench"
