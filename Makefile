@@ -27,7 +27,7 @@ early: build/flow/place/ebro_xpe.def
 SIGNOFF_JOBS ?= 7
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: gds handoff eco-gds eco-handoff
+signoff: gds handoff eco-gds eco-handoff build/eco/bad_cone/ebro_xpe.def
 	@mkdir -p build/signoff
 	@echo "signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \

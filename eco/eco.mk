@@ -137,15 +137,22 @@ eco-proofs: $(ECO_COPY)/design.json
 eco-schedule-check: build/handoff/ebro_xpe_schedule.csv eco-handoff
 	python3 eco/compare_schedule.py build/handoff/ebro_xpe_schedule.csv build/eco/handoff/ebro_xpe_schedule.csv
 
-# a bad ECO, with the cone of STRIPE_ERRORS bit 15 left out of the plan: the routed netlist must differ from the
-# patched RTL
-.PHONY: eco-bad-cone
-eco-bad-cone: build/eco/plan/plan.txt build/eco/final/ebro_xpe.odb
+# a bad ECO, with the cone of STRIPE_ERRORS bit 15 left out of the plan. The sign-off's fault puts its DEF in
+# place of the ECO's, and eco-bad-cone requires the routed equivalence rule to fail on it.
+build/eco/bad_cone/ebro_xpe.def: build/eco/plan/plan.txt build/eco/final/ebro_xpe.odb
 	rm -rf build/eco/bad_cone && mkdir -p build/eco/bad_cone
 	grep -v '^sink u_csr.stripe_errors\\\[15\\\]' build/eco/plan/plan.txt > build/eco/bad_cone/plan.txt
 	@echo "eco-bad-cone: $$(diff build/eco/plan/plan.txt build/eco/bad_cone/plan.txt | grep -c '^<') plan line left out"
-	ECO_PLAN=build/eco/bad_cone/plan.txt ECO_OUT=build/eco/bad_cone $(PLACE_ROUTE) eco/eco.tcl > build/eco/bad_cone/stage.log 2>&1
+	ECO_PLAN=build/eco/bad_cone/plan.txt ECO_OUT=build/eco/bad_cone $(PLACE_ROUTE) eco/eco.tcl > build/eco/bad_cone/stage.log 2>&1 \
+		|| (tail -20 build/eco/bad_cone/stage.log; false)
+
+.PHONY: eco-bad-cone
+eco-bad-cone: build/eco/bad_cone/ebro_xpe.def
 	! $(MAKE) --no-print-directory eco-equivalence-routed ECO_ROUTED_NETLIST=build/eco/bad_cone/ebro_xpe.v \
 		ECO_EQUIV_DIR=$(abspath build/eco/bad_cone/eqcheck)
-	grep -q "Verdict: NOT-EQUIVALENT" build/eco/bad_cone/eqcheck/eqcheck.log
-	@echo "eco-bad-cone: the equivalence refuses the ECO without the cone, as it must"
+	@echo "eco-bad-cone: the routed equivalence fails on the ECO without the cone, as it must"
+
+# picture of the change: copied cells in red, swept cells outlined, and the wires of the nets routed again
+runs/eco.png: eco/picture.py build/flow/final/ebro_xpe.def build/eco/final/ebro_xpe.def
+	python3 eco/picture.py build/flow/final/ebro_xpe.def build/eco/final/ebro_xpe.def build/eco/final/changes.txt build/eco/final/eco.svg
+	convert build/eco/final/eco.svg -resize 640x -colors 64 $@

@@ -101,3 +101,10 @@ max = 146
 [[fault]]
 patch = "tests/cases/eco_saturation_off_by_one.patch"
 fails = "bench"
+
+# the ECO with the cone of STRIPE_ERRORS bit 15 left out of its plan must fail the equivalence
+[[fault]]
+name = "cone_left_uncopied"
+build = "cp build/eco/bad_cone/ebro_xpe.def build/eco/final/ebro_xpe.def"
+fails = "equiv"
+needs = ["build/eco/bad_cone/ebro_xpe.def"]
