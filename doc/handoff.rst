@@ -344,3 +344,33 @@ were compared with the final stage's by MD5 sum only. The schedule is not read b
 compared by hand with the routed clock check, which stays the judge of the schedule. The scan view is not
 simulated, but the scan shift check traces the same chains with the same code before it shifts through them.
 Whether the database that the views come from is signed off is stated in the README.
+
+Revision 1.1
+------------
+
+The views of revision 1.1 come from the ECO's database (``build/eco/final``) into ``build/eco/handoff``. ``make
+eco-handoff`` runs the same rules of ``flow/handoff.mk`` in a folder whose ``build/flow/final`` is the ECO's,
+so each view is made as for 1.0. The table gives how the views of the two revisions compare, as built from
+the same checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - 1.1 against 1.0
+   * - ``ebro_xpe.lef``
+     - the same file
+   * - ``func.sdc``, ``shift.sdc``
+     - the same files
+   * - ``ebro_xpe_scan.csv``
+     - the same file, since no register was added, removed or restitched
+   * - ``ebro_xpe_schedule.csv``
+     - the same file, so every SRAM clock pin keeps its latency and offset at SS and FF
+       (``make eco-schedule-check``)
+   * - ``ebro_xpe_SS.lib``, ``ebro_xpe_TT.lib``, ``ebro_xpe_FF.lib``
+     - written again, with table indexes that differ in the fourth digit. The read-back arrival at
+       ``readret_out_data[0]`` is that of 1.0 within 0.1 ps at every corner
+   * - ``ebro_xpe_SS.spef`` and the other two, ``ebro_xpe.v``, ``ebro_xpe.def``, ``ebro_xpe.gds``,
+       ``ebro_xpe.odb``
+     - written again from the ECO's database, with 43 cells added, 33 removed and 146 nets whose wires
+       changed

@@ -226,3 +226,16 @@ Known limitations
 - Scan is checked in shift alone. No capture, no at-speed test and no pattern set come with the block.
 - Two mutants of the RTL survive the testbench. Each is proved equivalent on its own unit, under the assumptions that
   the verification chapter gives, but not on the whole design.
+
+Revision 1.1
+------------
+
+Revision 1.1 changes ``STRIPE_ERRORS``, which saturates, and ``ID``, which reads version 1 (see the interface
+chapter). It is made as an ECO on the routed database of 1.0. The outline, pins, pin order, clock tree and
+the place of every cell of 1.0 stay as they are, and the abstract, the constraints, the scan-chain view and
+the skew schedule view are the files of 1.0. A top that has placed 1.0 takes the new netlist, DEF, GDS,
+Liberty and SPEF views and times the block again, and has nothing to move or route. The new cells sit in
+the CSR logic near the west edge, and every net that they touch lies inside the block.
+
+Firmware that must work with both revisions reads ``ID`` first. In 1.0 a ``STRIPE_ERRORS`` value says how
+many refusals happened modulo 65,536, and in 1.1 a value of 0xFFFF means that 65,535 or more happened.

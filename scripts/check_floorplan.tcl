@@ -182,7 +182,8 @@ foreach clock {core_clk cfg_clk nand_clk} {
     }
 }
 
-# scan inputs and ports behind buffers
+# scan inputs and ports behind buffers and inverter pairs. Repair after the tree splits some high-fanout
+# outputs, a reset synchronizer's among them, with inverter pairs that the scan path passes too.
 proc reached {net} {
     set found {}
     set nets [list $net]
@@ -195,6 +196,12 @@ proc reached {net} {
                 lappend found $inst
             } elseif {[$iterm isInputSignal] && [regexp {^(BUF|HB)} $master]} {
                 lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[$iterm isInputSignal] && [string match INV* $master]} {
+                foreach second [[[$inst findITerm Y] getNet] getITerms] {
+                    if {[$second isInputSignal] && [string match INV* [[[$second getInst] getMaster] getName]]} {
+                        lappend nets [[[$second getInst] findITerm Y] getNet]
+                    }
+                }
             }
         }
         foreach bterm [$net getBTerms] {
