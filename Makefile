@@ -21,22 +21,25 @@ bench:
 early: build/flow/place/ebro_xpe.def
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --early build/flow/place/ebro_xpe.def --out build/signoff/early
 
-# whole sign-off from a clean checkout: 1.0 and its ECO to GDS and hand-off views, the command on both
-# configurations side by side, and the project's own checks on both layouts. A release run adds
+# whole sign-off from a clean checkout: 1.0 and its ECO to GDS and hand-off views, the project's own checks
+# on both layouts, then the command on both configurations side by side. A release run adds
 # SIGNOFF_FLAGS=--release, and ECO_SIGNOFF_FLAGS=--record renews the ECO's figures alone.
-SIGNOFF_JOBS ?= 7
+# The two commands at seven jobs each, with the own checks beside them, outgrew the 47 GB of memory (each
+# command holds about 7 GB and each layout session about 2.6 GB), so they run at four jobs each, after the
+# own checks.
+SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff: gds handoff eco-gds eco-handoff build/eco/bad_cone/ebro_xpe.def
 	@mkdir -p build/signoff
 	@echo "signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \
+	$(MAKE) -k own-checks || status=1; \
+	echo "signoff: own checks ended at $$(date -u +%T)"; \
 	( $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full > build/signoff/full.log 2>&1; \
 		echo $$? > build/signoff/full.status; echo "signoff: 1.0 command ended at $$(date -u +%T)" ) & \
 	( $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out build/signoff/eco > build/signoff/eco.log 2>&1; \
 		echo $$? > build/signoff/eco.status; echo "signoff: 1.1 command ended at $$(date -u +%T)" ) & \
-	$(MAKE) -k own-checks TOOL_THREADS=4 EQUIV_THREADS=4 || status=1; \
-	echo "signoff: own checks ended at $$(date -u +%T)"; \
 	wait; \
 	tail -1 build/signoff/full.log; tail -1 build/signoff/eco.log; \
 	[ "$$(cat build/signoff/full.status)" = 0 ] || status=1; \
