@@ -687,6 +687,61 @@ tool and its job are described in ``tools/``.
      - fails, ``csr_arready`` differs
      - 69 s
 
+Revision 1.1
+------------
+
+Revision 1.1 is checked with a patched copy of the bench (``eco/bench.patch``), applied with the RTL change
+to a copy of the sources under ``build/eco/src``. The runs are those of 1.0. ``ID`` is expected to read
+version 1 wherever the bench reads it. The reference model gives ``STRIPE_ERRORS`` as the number of
+refusals held at 0xFFFF, and the ``stripes`` run checks the register against it. The ``csr`` run ends with
+the saturation sequence below. Every refusal in it is a real beat that a port sends to the other port's
+stripe, and both ports refuse in the same cycle wherever the sequence allows, so the 65,534 refusals of a
+fill take 65,556 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected ``STRIPE_ERRORS``
+   * - both ports refuse until the count is 0xFFFE
+     - 0xFFFE
+   * - one refusal on each port at the same edge
+     - 0xFFFF, not 0x0000
+   * - refusals on the host port alone, the relocation port alone, both, then 100 pairs
+     - 0xFFFF
+   * - a clear, with both ports refusing one cycle before it
+     - 0
+   * - a second fill to 0xFFFE, then two host refusals one after the other
+     - 0xFFFF after the first and after the second
+   * - a clear at 0xFFFF in the same core cycle as a refusal on both ports
+     - 2, and ``COMMANDS`` reads 3
+
+The bench lands the last clear on the refusals by a fixed offset from ``csr_awvalid``
+(``CLEAR_MEETS_REFUSAL``, one cycle), which was measured on this RTL. The two clear steps pin the cycle,
+since one cycle earlier reads 0 and the offset itself reads 2. An RTL whose command latency differs but
+still meets the interface chapter would fail these steps.
+
+The sign-off's mutant check drew no mutant in the saturation logic. Five faulty copies made by hand were run
+on the ``csr`` run, and each failed it: plain wrapping, a compare above 0x10000, saturation at 0xFFFE, a clear
+that drops the event of its cycle, and a clear that keeps 0xFFFF. A second draw of mutants (seed 2) passed
+exactly at the bars, with 26 of 30 and 14 of 20 caught, and none of its survivors lies in the new logic.
+
+The ECO's routed netlist is proved equal to the patched RTL by the sign-off command (``equiv`` and ``rtl``)
+and by ``make eco-equivalence-routed``. Two faults of the ECO configuration show that a bad ECO fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Caught by
+   * - ``tests/cases/eco_saturation_off_by_one.patch``, a compare that lets 0xFFFE + 2 wrap
+     - the bench, ``csr`` run: ``register 010 reads 00000000, expected 0000ffff``
+   * - ``cone_left_uncopied``, the ECO built from a plan without the cone of ``STRIPE_ERRORS`` bit 15
+     - the equivalence: ``u_csr.stripe_errors[15]`` differs from the synthesized netlist
+
+``make eco-bad-cone`` runs the project's routed equivalence on the second fault's netlist. The rule fails on
+it, but undecided after about 640 s and not with a trace.
+
 Not covered
 -----------
 
@@ -707,3 +762,6 @@ Not covered
   unit under the assumptions given under Mutants, not on the whole design.
 - The equivalence proofs hold ``scan_en`` at 0. Scan mode is covered only by
   the scan shift check.
+- In revision 1.1 the clear that meets a refusal is placed by a fixed
+  offset measured on the RTL, and the saturation logic had no mutant of its
+  own (see Revision 1.1).
