@@ -138,7 +138,8 @@ eco-schedule-check: build/handoff/ebro_xpe_schedule.csv eco-handoff
 	python3 eco/compare_schedule.py build/handoff/ebro_xpe_schedule.csv build/eco/handoff/ebro_xpe_schedule.csv
 
 # a bad ECO, with the cone of STRIPE_ERRORS bit 15 left out of the plan. The sign-off's fault puts its DEF in
-# place of the ECO's, and eco-bad-cone requires the routed equivalence rule to fail on it.
+# place of the ECO's, and eco-bad-cone requires the routed equivalence rule not to pass on it (it fails
+# undecided, not with a trace: see the verification chapter).
 build/eco/bad_cone/ebro_xpe.def: build/eco/plan/plan.txt build/eco/final/ebro_xpe.odb
 	rm -rf build/eco/bad_cone && mkdir -p build/eco/bad_cone
 	grep -v '^sink u_csr.stripe_errors\\\[15\\\]' build/eco/plan/plan.txt > build/eco/bad_cone/plan.txt
@@ -149,8 +150,9 @@ build/eco/bad_cone/ebro_xpe.def: build/eco/plan/plan.txt build/eco/final/ebro_xp
 .PHONY: eco-bad-cone
 eco-bad-cone: build/eco/bad_cone/ebro_xpe.def
 	! $(MAKE) --no-print-directory eco-equivalence-routed ECO_ROUTED_NETLIST=build/eco/bad_cone/ebro_xpe.v \
-		ECO_EQUIV_DIR=$(abspath build/eco/bad_cone/eqcheck)
-	@echo "eco-bad-cone: the routed equivalence fails on the ECO without the cone, as it must"
+		ECO_EQUIV_DIR=$(abspath build/eco/bad_cone/proof)
+	@echo "eco-bad-cone: the routed equivalence does not pass on the ECO without the cone; its last word:"
+	@tail -1 build/eco/bad_cone/proof/*.log
 
 # picture of the change: copied cells in red, swept cells outlined, and the wires of the nets routed again
 runs/eco.png: eco/picture.py build/flow/final/ebro_xpe.def build/eco/final/ebro_xpe.def
