@@ -1,11 +1,51 @@
+Release notes
+=============
+
+Release 1.1
+-----------
+
+Revision 1.1 is a functional ECO on the routed database of release 1.0. ``STRIPE_ERRORS`` saturates at
+0xFFFF instead of wrapping, and ``ID`` reads version 1 in bits 15:8 (see the specification, Revision 1.1,
+and the interface chapter's register table). No port, register, flop, clock or placed cell of 1.0 changes,
+and the hand-off keeps 1.0's abstract, constraints, scan chains and skew schedule. The RTL and bench
+changes are ``eco/rtl.patch`` and ``eco/bench.patch`` on a copy of the frozen sources, and the layout is
+``eco/eco.tcl`` on the routed 1.0 database: 43 gates copied into free sites, 33 swept, none of the start
+cells moved, and 146 nets whose pins changed routed again (``runs/eco_1_1.rst``).
+
+Status: not yet released. The record run of commit ``0efdd36`` (``make signoff
+ECO_SIGNOFF_FLAGS=--record``, clean checkout, empty build folder) ended in ``SIGNOFF PASS`` at both
+configurations, with every own check passing on both layouts, and wrote 1.1's figures to
+``runs/signoff.csv`` (``runs/eco_1_1.rst``). The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
+clean checkout of the commit that holds that record, has not been run, and no commit is marked 1.1 until it
+passes.
+
+What 1.1 hands over beside 1.0's views: ``make eco-handoff`` writes the ECO's routed database and DEF,
+GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, both SDC files, skew schedule and scan chains
+into ``build/eco/handoff/`` (see the hand-off chapter, Revision 1.1). The abstract, both SDC files, the scan
+chains and the skew schedule are equal to 1.0's; the Liberty views, SPEF, netlist, DEF and GDS are new.
+
+Run on 1.1: every check of the sign-off command with the ECO's configuration, including the frozen check
+against 1.0's routed DEF and the two faults of a bad ECO; the project's floorplan, clock, hold-buffer and
+SLVT checks, the scan shift through all 16 chains, the four-state reset check on the patched RTL and both
+ECO netlists, the equivalence proof of the ECO's routed netlist with the patched RTL, the property proofs of
+the two surviving mutants on the patched units, and the comparison of the skew schedule with 1.0's. Not
+run on 1.1, as on 1.0: a scan capture test, flat timing with a top, and the antenna check of the top's nets
+into the block.
+
+Known limitations of 1.1 beside those of 1.0 below: the saturation logic drew no mutant of its own from the
+sign-off command's draw; the bench places the clear that meets a refusal at an offset measured on the RTL,
+so a change of the CSR pipeline's depth would move it; and the project's own routed equivalence ends
+undecided, not with a trace, on the bad ECO whose cone was left out, which the sign-off command's
+equivalence rejects.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the first hand-off of Ebro-XPE to chip integration: the frozen RTL, its testbench and
 models, the routed block on ASAP7 at 1.0 GHz and the views that the top reads.
 
 Status
-------
+~~~~~~
 
 Release 1.0 is commit ``547b1f2``. One whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
 of it, with the build folder empty, ended in ``SIGNOFF PASS`` with the release bars, and every check of the
@@ -13,7 +53,7 @@ project passed after it (``runs/signoff.rst``). The record check of that run com
 record that the whole run of commit ``6402505`` had written on the same layout, and found each one equal.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +75,7 @@ Contents
      - ``doc/``
 
 Figures
--------
+~~~~~~~
 
 The figures are those of the release run named under Status, with the table of every target in the README
 and the run's tables in ``runs/signoff.rst``. In short: setup slack +17.6 ps and hold slack +8.2 ps at
@@ -44,7 +84,7 @@ cycles a page on the workload, 73.1 mW on the workload at TT (an estimate, since
 views only), on a die of 228.42 x 152.28 um with 51,204 placed cells.
 
 What was run and what was not
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run on the release layout: every check of the sign-off command, the project's floorplan, clock,
 hold-buffer and SLVT checks, the scan shift through all 16 chains, the four-state reset check on the RTL and
@@ -53,7 +93,7 @@ mutants on their units. Not run: a scan capture test or any pattern set, flat ti
 checks of the top's nets into the block's pins, and a proof of the two mutants on the whole design.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 - The SRAM and register-file views are typical only, so timing at their pins, power and IR drop are
   estimates.

@@ -15,3 +15,19 @@ ebro_xpe,setup_slack_ns,0.017601
 ebro_xpe,synth_cells,38320
 ebro_xpe,timed_endpoints,47844
 ebro_xpe,wire_length_um,723148
+ebro_xpe_eco,bench_page_cycles,1024
+ebro_xpe_eco,bench_stripe_change_cycles,5156
+ebro_xpe_eco,cell_area_um2,7848.17
+ebro_xpe_eco,core_area_um2,33966.2
+ebro_xpe_eco,die_area_um2,34783.8
+ebro_xpe_eco,die_aspect,1.5
+ebro_xpe_eco,excepted_endpoints,112
+ebro_xpe_eco,exceptions,16
+ebro_xpe_eco,hold_slack_ns,0.008238
+ebro_xpe_eco,max_delays_ns,3
+ebro_xpe_eco,period_ns,1
+ebro_xpe_eco,power_mw,73.067
+ebro_xpe_eco,setup_slack_ns,0.019525
+ebro_xpe_eco,synth_cells,37816
+ebro_xpe_eco,timed_endpoints,47844
+ebro_xpe_eco,wire_length_um,723372
