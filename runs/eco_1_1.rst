@@ -74,8 +74,8 @@ Changes
     eco: 113 nets to route again
     eco: 22377 nets near the change held while it is routed
 
-``build/eco/final/changes.txt`` lists every cell added, removed, placed and every net routed again. No
-cell was resized. The 113 nets are the 146 of the plan less the 33 nets of swept gates, which are deleted.
+``build/eco/final/changes.txt`` lists every cell added, removed, placed and every net routed again; the
+record run's list is kept as ``runs/eco_1_1_changes.txt``. No cell was resized. The 113 nets are the 146 of the plan less the 33 nets of swept gates, which are deleted.
 
 Whole runs
 ----------
