@@ -12,12 +12,13 @@ changes are ``eco/rtl.patch`` and ``eco/bench.patch`` on a copy of the frozen so
 ``eco/eco.tcl`` on the routed 1.0 database: 43 gates copied into free sites, 33 swept, none of the start
 cells moved, and 146 nets whose pins changed routed again (``runs/eco_1_1.rst``).
 
-Status: not yet released. The record run of commit ``0efdd36`` (``make signoff
+Status: release 1.1 is commit ``bf6d5b4``. The record run of commit ``0efdd36`` (``make signoff
 ECO_SIGNOFF_FLAGS=--record``, clean checkout, empty build folder) ended in ``SIGNOFF PASS`` at both
-configurations, with every own check passing on both layouts, and wrote 1.1's figures to
-``runs/signoff.csv`` (``runs/eco_1_1.rst``). The release run, ``make signoff SIGNOFF_FLAGS=--release`` from a
-clean checkout of the commit that holds that record, has not been run, and no commit is marked 1.1 until it
-passes.
+configurations and wrote 1.1's figures to ``runs/signoff.csv``; commit ``bf6d5b4`` holds that record. One
+whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``bf6d5b4``, with the build folder
+empty, then ended in ``SIGNOFF PASS`` at both configurations with the release bars (1.0: 29 passed; 1.1: 31
+passed, the frozen, goals, faults and record checks among them), each record check finding all 16 figures
+equal, and every own check passed on both layouts (``runs/eco_1_1.rst``, section Release run).
 
 What 1.1 hands over beside 1.0's views: ``make eco-handoff`` writes the ECO's routed database and DEF,
 GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, both SDC files, skew schedule and scan chains

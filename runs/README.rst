@@ -199,6 +199,15 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0
      - 19,552 (1.1)
      - 51,214 (1.1)
+   * - `Release run of 1.0 and 1.1, SIGNOFF PASS at both with the release bars <eco_1_1.rst>`_
+     - sign-off
+     - +19.5 (1.1), +17.6 (1.0)
+     - 0.0
+     - +8.2
+     - 0
+     - 0
+     - 19,552 (1.1)
+     - 51,214 (1.1)
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.

@@ -4,7 +4,7 @@ Revision 1.1 ECO
 Revision 1.1 makes ``STRIPE_ERRORS`` saturate at 0xFFFF and ``ID`` read version 1. The RTL change is
 ``eco/rtl.patch``, applied to a copy of the frozen sources, and the layout change is ``eco/eco.tcl`` on the
 routed database of release 1.0. Every figure below comes from the whole run of commit ``0efdd36`` unless
-another run is named.
+another run is named; the release run of commit ``bf6d5b4`` (last section) gave the same figures.
 
 Plan
 ----
@@ -290,3 +290,76 @@ to 1.0's at every SRAM clock pin at SS and FF.
 
 .. image:: eco.png
    :alt: copied cells in red and the wires of the nets routed again, in the CSR logic near the west edge
+
+Release run
+-----------
+
+Commit ``bf6d5b4`` holds the record of the run above and changes no input of either layout, the
+constraints or the bench. From a clean checkout of it, with the build folder empty, ``make signoff
+SIGNOFF_FLAGS=--release JOBS=8`` rebuilt 1.0 and the ECO and judged both with the release bars. The times
+are the target's own stamps (UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From
+     - To
+     - Time
+   * - synthesis, 1.0 layout, the ECO, GDS and hand-off views of both, the bad ECO's DEF
+     - 16:57:50
+     - 17:19:14
+     - 21 min 24 s
+   * - own checks on both layouts and the release DEFs
+     - 17:19:14
+     - 17:31:10
+     - 11 min 56 s
+   * - the sign-off command on 1.0, beside the one on 1.1, four jobs each
+     - 17:31:10
+     - 21:09:14
+     - 3 h 38 min
+   * - the sign-off command on 1.1
+     - 17:31:10
+     - 21:16:26
+     - 3 h 45 min
+   * - whole target
+     - 16:57:50
+     - 21:16:26
+     - 4 h 19 min
+
+The four constraint audits (functional and shift mode at SS for each configuration, one thread each) started
+between 17:56 and 17:58 and ran about 193 minutes for 1.0 and 198 for 1.1, against 175 to 187 in the record
+run; patience 20 gives each 400 minutes. The same layout work took 21 min 24 s against 14 min 48 s in the
+record run, so the machine ran slower in this run; the run does not tell why.
+
+.. code-block:: text
+
+    ebro_xpe:
+    PASS  exceptions   3 of 3 items passed, 13068 s
+    PASS  clocks       16 of 16 items passed, 13069 s
+    PASS  constrained  19 of 19 items passed, 13069 s
+    PASS  sdc          23 of 23 items passed, 13072 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ebro_xpe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    ebro_xpe_eco:
+    PASS  frozen       7 of 7 items passed, 408 s
+    PASS  exceptions   3 of 3 items passed, 13235 s
+    PASS  clocks       16 of 16 items passed, 13236 s
+    PASS  constrained  19 of 19 items passed, 13236 s
+    PASS  sdc          23 of 23 items passed, 13239 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 263 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ebro_xpe_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Both reports name the run a release run with nothing left unrun. The record check of each configuration
+compared its 16 figures with ``runs/signoff.csv`` and found each one equal to the record run's: the ECO's
+frozen figures (43 added, 33 removed, 0 moved, 0 resized, 146 nets routed again), the slack of every mode
+and corner in the table above, IR drop 6.1 mV, DRC 0 and the power are unchanged. Every own check passed
+again on both layouts with the figures of the record run: the ten stage DEFs of the rebuilt 1.0 equal the
+release's, the ECO's clocks (latest sink 340.6 ps, skew 44.7 ps, SRAM pins -57.0 to -63.6 ps), hold
+buffers 6.49%, SLVT 0%, the scan shift, the four-state reset check, the ECO's routed equivalence
+(``EQUIVALENT``), the property proofs, and the skew schedule equal to 1.0's at all eight SRAM clock pins.
+Release 1.1 is marked at commit ``bf6d5b4``.
