@@ -9,7 +9,7 @@
    localparam int ORDER_SEQUENTIAL = 0;
    localparam int ORDER_BANK_MAJOR = 1;
    localparam int ORDER_SHUFFLED = 2;
-@@ -1219,7 +1221,7 @@
+@@ -1233,7 +1235,7 @@
      $display("stripes: %0d spills, %0d refills, %0d refusals, %0d pages sent", spills, fills, refused_seen, pages_sent);
      check_register(REG_PAGES_PARKED, {fills[15:0], spills[15:0]});
      check_register(REG_PAGES_SENT, pages_sent[15:0]);
@@ -18,7 +18,7 @@
    endtask
  
    // refusals from the slot that the relocation port opened first
-@@ -1736,7 +1738,7 @@
+@@ -1757,7 +1759,7 @@
      check_register(12'hffc, 32'h0);
      csr_write(REG_ID, 32'hffff_ffff);
      csr_write(12'h040, 32'hffff_ffff);
@@ -27,7 +27,7 @@
      csr_write(REG_CONTROL, 32'h0);
      check_register(REG_CONTROL, 32'h0);
  
-@@ -1845,6 +1847,118 @@
+@@ -1866,6 +1868,149 @@
      csr_write(REG_COMMAND, 32'h0);
      settle_command();
      check_register(REG_COMMANDS, 32'd1);
@@ -74,29 +74,57 @@
 +    wait_refusals_counted();
 +  endtask
 +
-+  // A clear is carried out a fixed number of cycles after its write starts. Refused beats offered
-+  // CLEAR_MEETS_REFUSAL cycles after csr_awvalid rises count in the cycle of the clear, and those
-+  // offered one cycle earlier count in the cycle before it.
-+  localparam int CLEAR_MEETS_REFUSAL = 1;
++  // A clear write, with one refused beat on each port offered together some cycles after the start. The
++  // beats are queued at a falling core_clk edge of a fixed cfg_clk phase, clear of the port drivers.
++  int clears;
 +
 +  task automatic clear_with_refusals(int host_stripe, int reloc_stripe, int delay);
++    @(negedge cfg_clk);
++    @(negedge core_clk);
 +    fork
 +      csr_write(REG_COMMAND, 32'h1);
-+      begin
-+        while (csr_awvalid !== 1'b1) @(negedge core_clk);
-+        refuse_together(host_stripe, reloc_stripe, delay);
-+      end
++      refuse_together(host_stripe, reloc_stripe, delay);
 +    join
 +    settle_command();
++    clears++;
++  endtask
++
++  // The cycle in which a clear acts is found from the counter, not assumed. Refusals offered before it
++  // are wiped, and those offered in its cycle or later are kept, so the first delay that keeps both is
++  // the one at which the clear meets them.
++  localparam int MEETING_SEARCH = 12;
++
++  task automatic find_clear_meeting(int host_stripe, int reloc_stripe, output int meeting);
++    bit [31:0] value;
++    meeting = -1;
++    for (int delay = 0; delay <= MEETING_SEARCH && meeting < 0; delay++) begin
++      push_refused(0, reloc_stripe, 3, CODE_OTHER_PORT);
++      wait_refusals_counted();
++      clear_with_refusals(host_stripe, reloc_stripe, delay);
++      csr_read(REG_STRIPE_ERRORS, value);
++      if (value == 32'd2) meeting = delay;
++      else if (value != 32'd0)
++        fail($sformatf("clear with two refusals %0d cycles after the write: STRIPE_ERRORS %h, expected 0 or 2",
++                       delay, value));
++    end
++    if (meeting == 0) fail("refusals offered as the clear write starts already count after the clear");
++    if (meeting < 0) fail($sformatf("no clear met refusals offered up to %0d cycles after its write", MEETING_SEARCH));
++    $display("a clear meets refusals offered %0d cycles after its write starts", meeting);
++
++    // a cycle later the refusals still count
++    clear_with_refusals(host_stripe, reloc_stripe, meeting + 1);
++    check_register(REG_STRIPE_ERRORS, 32'd2);
 +  endtask
 +
 +  // STRIPE_ERRORS stops at 0xFFFF
 +  task automatic test_error_saturation();
 +    int host_a;
 +    int reloc_b;
++    int meeting;
 +    host_a = next_stripe;
 +    reloc_b = next_stripe + 1;
 +    next_stripe += 2;
++    clears = 0;
 +
 +    phase = "open a stripe on each port for refusals";
 +    push_range(0, host_a, 1'b1, 1'b0, 0, 1);
@@ -106,8 +134,11 @@
 +    repeat (20) @(negedge core_clk);
 +    check_register(REG_STRIPE_ERRORS, 32'h0);
 +
++    phase = "the cycle in which a clear meets refusals";
++    find_clear_meeting(host_a, reloc_b, meeting);
++
 +    phase = "both ports refuse up to 0xFFFE";
-+    refuse_from_to(host_a, reloc_b, 0, 32'hfffe);
++    refuse_from_to(host_a, reloc_b, 2, 32'hfffe);
 +
 +    phase = "two refusals in one cycle at 0xFFFE";
 +    refuse_together(host_a, reloc_b);
@@ -127,7 +158,7 @@
 +    check_register(REG_STRIPE_ERRORS, 32'hffff);
 +
 +    phase = "clear at 0xFFFF, two refusals in the cycle before";
-+    clear_with_refusals(host_a, reloc_b, CLEAR_MEETS_REFUSAL - 1);
++    clear_with_refusals(host_a, reloc_b, meeting - 1);
 +    check_register(REG_STRIPE_ERRORS, 32'h0);
 +
 +    phase = "both ports refuse up to 0xFFFE again, then the host port alone";
@@ -140,13 +171,13 @@
 +    check_register(REG_STRIPE_ERRORS, 32'hffff);
 +
 +    phase = "clear at 0xFFFF meets two refusals";
-+    clear_with_refusals(host_a, reloc_b, CLEAR_MEETS_REFUSAL);
++    clear_with_refusals(host_a, reloc_b, meeting);
 +    check_register(REG_STRIPE_ERRORS, 32'd2);
-+    check_register(REG_COMMANDS, 32'd3);
++    check_register(REG_COMMANDS, 32'(1 + clears));
    endtask
  
    // read-return pass-through across resets
-@@ -1937,7 +2051,7 @@
+@@ -1960,7 +2105,7 @@
      value = csr_rdata;
      @(negedge scan_clk);
      csr_rready = 1'b0;
@@ -155,7 +186,7 @@
  
      phase = "one page through the banks and egress on scan_clk";
      stripe = next_stripe;
-@@ -2168,7 +2282,7 @@
+@@ -2194,7 +2339,7 @@
        "core_reset": limit = 60000;
        "cfg_reset": limit = 60000;
        "nand_reset": limit = 80000;
@@ -164,7 +195,7 @@
        "readret": limit = 60000;
        default: limit = 200000;
      endcase
-@@ -2265,7 +2379,7 @@
+@@ -2295,7 +2440,7 @@
  
      csr_read(REG_ID, identity);
      word_lines = int'(identity[7:0]);

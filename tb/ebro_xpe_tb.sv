@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module ebro_xpe_tb;
 
@@ -23,6 +23,8 @@ module ebro_xpe_tb;
 
   // clocks, resets and test pins
   real period_ns;
+  real nand_period_ns;
+  real scan_period_ns;
   logic core_clk;
   logic cfg_clk;
   logic nand_clk;
@@ -142,12 +144,17 @@ module ebro_xpe_tb;
     end
   endfunction
 
-  // clocks, with scan_clk at ten core periods while the functional clocks are stopped
+  // clocks
+  // Each clock runs at its own period, and cfg_clk is divided 2:1 from core_clk's edges. scan_clk runs
+  // only while the functional clocks are stopped. The time step of 1 fs keeps a 0.909 ns period exact, so
+  // that no nand_clk edge ever falls on a core_clk edge.
   bit functional_clocks;
   bit scan_clock_on;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    if (!$value$plusargs("nand_period_ns=%f", nand_period_ns)) nand_period_ns = 2.5;
+    if (!$value$plusargs("scan_period_ns=%f", scan_period_ns)) scan_period_ns = 10.0;
     functional_clocks = 1;
     scan_clock_on = 0;
     core_clk = 0;
@@ -165,12 +172,12 @@ module ebro_xpe_tb;
       begin
         #(period_ns * 0.37);
         forever begin
-          #(period_ns * 1.25);
+          #(nand_period_ns / 2.0);
           nand_clk = functional_clocks & ~nand_clk;
         end
       end
       forever begin
-        #(period_ns * 5.0);
+        #(scan_period_ns / 2.0);
         scan_clk = scan_clock_on & ~scan_clk;
       end
     join
@@ -498,6 +505,7 @@ module ebro_xpe_tb;
 
   int fill_requests [$];
   int fill_req_ready_percent;
+  bit fill_req_hold;
   int fill_valid_percent;
   int fill_error_beat;
   int fill_stripe;
@@ -511,7 +519,7 @@ module ebro_xpe_tb;
   always @(posedge core_clk) begin
     if (checks_on) begin
       if (fill_req_valid === 1'b1 && fill_req_ready) fill_requests.push_back(int'(fill_req_stripe));
-      fill_req_ready <= rng_fill.chance(fill_req_ready_percent);
+      fill_req_ready <= rng_fill.chance(fill_req_ready_percent) && !fill_req_hold;
 
       if (fill_tvalid && fill_tready === 1'b1) begin
         fill_offered = 0;
@@ -943,8 +951,10 @@ module ebro_xpe_tb;
     refused_seen = 0;
   endtask
 
-  // the caller may load new traffic after the return, while the core is still in reset
+  // The caller may load new traffic after the return, while the core is still in reset. A pulse that would
+  // not outlast a nand_clk period is lengthened, since the NAND side of the egress FIFO must see it.
   task automatic pulse_core_reset(int cycles);
+    while (cycles * period_ns <= nand_period_ns) cycles++;
     @(negedge core_clk);
     core_rst_n = 1'b0;
     core_hold = 1;
@@ -966,9 +976,11 @@ module ebro_xpe_tb;
     core_resets++;
     egress_fall_pending = 1;
     egress_fall_deadline = nand_cycle + 12;
+    // beats of the old page can leave the NAND side until the reset has crossed to it
     fork
       begin
-        #(period_ns * 25.0);
+        repeat (10) @(posedge nand_clk);
+        @(negedge nand_clk);
         egress_current.delete();
         egress_ignore = 0;
       end
@@ -1040,6 +1052,8 @@ module ebro_xpe_tb;
     host_change = mark_cycle[5] - mark_cycle[2] - PAGE_BEATS;
     reloc_change = mark_cycle[6] - mark_cycle[4] - PAGE_BEATS;
     $display("stripe change: host %0d cycles, relocation %0d cycles", host_change, reloc_change);
+    $display("stripe change in nand_clk cycles: host %0.1f, relocation %0.1f", host_change * period_ns / nand_period_ns,
+             reloc_change * period_ns / nand_period_ns);
     $display("FIGURE stripe_change_cycles %0d", host_change > reloc_change ? host_change : reloc_change);
 
     wait_sent(host_old);
@@ -1299,6 +1313,7 @@ module ebro_xpe_tb;
     phase = "beat of a new stripe, old stripe right behind";
     spills_before = spills;
     fills_before = fills;
+    fill_req_hold = 1;
     push_range(0, host_p, 1'b0, 1'b0, 5, 6);
     beats[0][beats[0].size() - 1].mark = 7;
     push_range(0, host_a, 1'b0, 1'b0, 5, 6);
@@ -1306,6 +1321,12 @@ module ebro_xpe_tb;
     wait_port_idle(0);
     if (mark_cycle[8] != mark_cycle[7] + 1) fail("the old stripe's beat was not taken right behind the new one");
     wait_spills(spills_before + 1, 4000, "park of the old stripe");
+
+    phase = "refill request held off";
+    while (fill_req_valid !== 1'b1) @(negedge core_clk);
+    repeat (8) @(negedge core_clk);
+    if (fill_req_valid !== 1'b1) fail("fill_req_valid fell before fill_req_ready rose");
+    fill_req_hold = 0;
     wait_fills(fills_before + 1, 4000, "refill of the new stripe");
     if (!spill_done.exists(host_a)) fail("the old stripe was not the one parked");
 
@@ -1889,7 +1910,9 @@ module ebro_xpe_tb;
     cfg_rst_n = 1'b0;
     nand_rst_n = 1'b0;
     functional_clocks = 0;
-    #(period_ns * 5.0);
+
+    // the stopped clocks settle low before the clock mux turns to scan_clk
+    #(scan_period_ns / 2.0 > nand_period_ns ? scan_period_ns / 2.0 : nand_period_ns);
     test_mode = 1'b1;
     scan_clock_on = 1;
     port_valid <= 2'b00;
@@ -1993,7 +2016,7 @@ module ebro_xpe_tb;
     cfg_rst_n = 1'b0;
     nand_rst_n = 1'b0;
     scan_clock_on = 0;
-    repeat (2) #(period_ns * 10.0);
+    repeat (2) #(scan_period_ns);
     test_mode = 1'b0;
     functional_clocks = 1;
     repeat (6) @(negedge core_clk);
@@ -2156,8 +2179,11 @@ module ebro_xpe_tb;
   endtask
 
   // watchdog
+  // The limits are core_clk cycles at 1 GHz beside nand_clk at 400 MHz and scan_clk at 100 MHz. Parts of
+  // each run are paced by nand_clk, so a limit stretches with whichever clock is slower than that.
   initial begin
     longint limit;
+    real stretch;
     string name;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     case (name)
@@ -2173,8 +2199,11 @@ module ebro_xpe_tb;
       default: limit = 200000;
     endcase
     #1;
-    #(period_ns * limit);
-    $display("ERROR watchdog: run %s still busy after %0d cycles, at %s", name, limit, phase);
+    stretch = period_ns;
+    if (nand_period_ns / 2.5 > stretch) stretch = nand_period_ns / 2.5;
+    if (scan_period_ns / 10.0 > stretch) stretch = scan_period_ns / 10.0;
+    #(stretch * limit);
+    $display("ERROR watchdog: run %s still busy after %0.0f ns, at %s", name, stretch * limit, phase);
     $display("queued beats %0d %0d, commands %0d, records due %0d, notices due %0d, refusals due %0d %0d",
              beats[0].size(), beats[1].size(), commands.size(), expected_done.size(), expected_release.size(),
              expected_refusals[0].size(), expected_refusals[1].size());
@@ -2217,6 +2246,7 @@ module ebro_xpe_tb;
     fill_valid_percent = 100;
     fill_error_beat = -1;
     egress_hold = 0;
+    fill_req_hold = 0;
     egress_ignore = 0;
     egress_gap_check = 0;
     core_pin_history = '0;
