@@ -1,9 +1,16 @@
-"""Design description of the patched copy: every source path points into the copy."""
+"""Design description of the patched copy: every source path points into the copy, and each
+--clock NAME=PERIOD sets that clock's period and target in ns."""
+import argparse
 import json
-import sys
 
-source, prefix = sys.argv[1], sys.argv[2].rstrip("/")
-design = json.load(open(source))
+parser = argparse.ArgumentParser()
+parser.add_argument("source")
+parser.add_argument("prefix")
+parser.add_argument("--clock", action="append", default=[])
+args = parser.parse_args()
+
+prefix = args.prefix.rstrip("/")
+design = json.load(open(args.source))
 
 
 def moved(path):
@@ -16,5 +23,14 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 design["model"] = moved(design["model"])
-json.dump(design, sys.stdout, indent=2)
-print()
+
+periods = dict(setting.split("=") for setting in args.clock)
+for clock in design["clocks"]:
+    if clock["port"] in periods:
+        period = float(periods.pop(clock["port"]))
+        clock["period_ns"] = period
+        clock["target_ns"] = period
+if periods:
+    parser.error(f"no such clock: {', '.join(periods)}")
+
+print(json.dumps(design, indent=2))

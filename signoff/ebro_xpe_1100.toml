@@ -1,0 +1,44 @@
+include = "signoff/ebro_xpe_1100.limits.toml"
+name = "ebro_xpe_1100"
+design = "build/grade/design.json"
+related_clocks = [["cfg_clk", "core_clk"]]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["build/eco/src/tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/eco/src/tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.*"]
+reason = "Gray-coded FIFO pointers between core_clk and nand_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "nand_rst_n"]
+modes = ["func"]
+reason = "reset pins are asynchronous outside the block and enter through two-register synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2", "u_nand_reset_sync.stage2"]
+reason = "each side of the egress FIFO is also reset by the other side's reset, brought over by a two-register synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp", "sched_status_data[10]", "sched_status_data[11]", "sched_status_data[12]", "sched_status_data[13]", "sched_status_data[14]", "sched_status_data[15]", "sched_status_data[16]", "sched_status_data[17]", "sched_status_data[18]"]
+reason = "every AXI4-Lite access answers OKAY, and status record bits 18:10 are reserved and always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata", "csr_wstrb", "sched_cmd_data"]
+reason = "registers are whole words, only bits 1:0 of a write are defined, and command bits 36:0 are reserved"
