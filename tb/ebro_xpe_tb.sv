@@ -210,6 +210,7 @@ module ebro_xpe_tb;
   logic [1:0][23:0] port_tag;
   logic [1:0] port_ready;
   bit port_offered [2];
+  bit port_hold [2];
   int port_wait [2];
   longint accepted_count [2];
   longint port_stalls [2];
@@ -252,7 +253,7 @@ module ebro_xpe_tb;
     end else if (port_valid[port]) begin
       port_stalls[port]++;
     end
-    if (!core_hold && !port_offered[port] && beats[port].size() > 0) begin
+    if (!core_hold && !port_hold[port] && !port_offered[port] && beats[port].size() > 0) begin
       if (port_wait[port] < beats[port][0].gap) begin
         port_wait[port]++;
       end else begin
@@ -1563,6 +1564,9 @@ module ebro_xpe_tb;
     push_page(1, reloc_b, 1'b1, 1'b0, ORDER_SHUFFLED, 10);
     push_die_steps(0, 8, 20);
     repeat (400) @(negedge core_clk);
+    push_die_steps(8, 8, 20);
+    repeat (10) @(negedge core_clk);
+    if (commands.size() == 0) fail("scheduler idle at the reset");
     pulse_core_reset(6);
     host_c = next_stripe;
     reloc_d = next_stripe + 1;
@@ -1615,6 +1619,16 @@ module ebro_xpe_tb;
     check_register(REG_PAGES_SENT, 32'd2);
   endtask
 
+  // Twelve commands fill the status queue while sched_status_ready is held low, with some left to offer.
+  // Should the queue take them all, more are sent until one stalls.
+  task automatic keep_status_queue_full();
+    if (commands.size() == 0 && !command_offered) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
+  endtask
+
+  task automatic check_status_queue_full();
+    if (!command_offered || sched_cmd_ready === 1'b1) fail("status queue not full at the reset");
+  endtask
+
   task automatic test_nand_reset();
     int host_a;
     int reloc_b;
@@ -1625,6 +1639,7 @@ module ebro_xpe_tb;
     int host_g;
     int host_h;
     int host_i;
+    int host_j;
     longint reloc_count;
     host_a = next_stripe;
     reloc_b = next_stripe + 1;
@@ -1635,7 +1650,8 @@ module ebro_xpe_tb;
     host_g = next_stripe + 6;
     host_h = next_stripe + 7;
     host_i = next_stripe + 8;
-    next_stripe += 9;
+    host_j = next_stripe + 9;
+    next_stripe += 10;
 
     phase = "restart with a stripe waiting for the slot";
     push_page(0, host_a, 1'b1, 1'b0, ORDER_SEQUENTIAL);
@@ -1651,10 +1667,15 @@ module ebro_xpe_tb;
     wait_sent(host_a);
     if (flush_restarts != 1) fail($sformatf("%0d FLUSH_RESTART records after the first nand reset", flush_restarts));
 
+    // relocation holds its last beats back if egress is slow to get there, so that its stripe is still open
     phase = "restart with nothing waiting";
     wait_parity_ready(host_c);
-    while (egress_current.size() < 700) @(negedge core_clk);
+    while (egress_current.size() < 700) begin
+      if (beats[1].size() <= 64) port_hold[1] = 1;
+      @(negedge core_clk);
+    end
     pulse_nand_reset(4);
+    port_hold[1] = 0;
     wait_sent(host_c);
     wait_sent(reloc_b);
     if (flush_restarts != 2) fail($sformatf("%0d FLUSH_RESTART records after the second nand reset", flush_restarts));
@@ -1672,7 +1693,11 @@ module ebro_xpe_tb;
     status_ready_percent = 0;
     for (int index = 0; index < 12; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
     push_page(0, host_e, 1'b1, 1'b1, ORDER_SEQUENTIAL);
-    while (egress_current.size() < 100) @(negedge core_clk);
+    while (egress_current.size() < 100) begin
+      keep_status_queue_full();
+      @(negedge core_clk);
+    end
+    check_status_queue_full();
     pulse_nand_reset(3);
     repeat (40) @(negedge core_clk);
     status_ready_percent = 100;
@@ -1695,8 +1720,12 @@ module ebro_xpe_tb;
     while (egress_current.size() < 600) @(negedge core_clk);
     status_ready_percent = 0;
     for (int index = 0; index < 12; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
-    while (egress_current.size() != 0) @(negedge core_clk);
+    while (egress_current.size() != 0) begin
+      keep_status_queue_full();
+      @(negedge core_clk);
+    end
     repeat (40) @(negedge core_clk);
+    check_status_queue_full();
     pulse_nand_reset(3);
     repeat (20) @(negedge core_clk);
     pulse_nand_reset(4);
@@ -1713,7 +1742,11 @@ module ebro_xpe_tb;
     for (int index = 0; index < 12; index++) push_command(OP_GROUP_CLOSE, 0, 0, GROUPS - 1);
     push_page(0, host_h, 1'b1, 1'b1, ORDER_SEQUENTIAL);
     push_page(0, host_i, 1'b1, 1'b1, ORDER_SEQUENTIAL);
-    while (egress_current.size() < 100) @(negedge core_clk);
+    while (egress_current.size() < 100) begin
+      keep_status_queue_full();
+      @(negedge core_clk);
+    end
+    check_status_queue_full();
     pulse_nand_reset(3);
     repeat (30) @(negedge core_clk);
     pulse_nand_reset(3);
@@ -1724,13 +1757,16 @@ module ebro_xpe_tb;
 
     phase = "reset in the finish step with a stripe waiting";
     wait_parity_ready(host_i);
+    push_page(0, host_j, 1'b1, 1'b1, ORDER_SEQUENTIAL);
     while (egress_current.size() < PAGE_BEATS - 32) @(negedge core_clk);
+    if (beats[0].size() != 0) fail("the waiting stripe had not landed at the reset");
     pulse_nand_reset(3);
     wait_sent(host_i);
+    wait_sent(host_j);
     wait_commands_done();
     if (flush_restarts != 6) fail($sformatf("%0d FLUSH_RESTART records after a reset in the finish step", flush_restarts));
     wait_quiet();
-    check_register(REG_PAGES_SENT, 32'd9);
+    check_register(REG_PAGES_SENT, 32'd10);
   endtask
 
   // configuration registers
@@ -1901,6 +1937,7 @@ module ebro_xpe_tb;
     int cycles;
     int egress_cycles;
     bit egress_last [$];
+    longint restart;
 
     phase = "functional run on scan_clk";
     wait_quiet();
@@ -2019,7 +2056,9 @@ module ebro_xpe_tb;
     repeat (2) #(scan_period_ns);
     test_mode = 1'b0;
     functional_clocks = 1;
+    restart = nand_cycle;
     repeat (6) @(negedge core_clk);
+    while (nand_cycle < restart + 3) @(negedge core_clk);
     clear_core_state();
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
