@@ -1,8 +1,9 @@
 #!/bin/bash
 set -u
 
-root=$(cd "$(dirname "$0")/../.." && pwd)
-cd "$root"
+# BENCH_ROOT names another source tree of the same layout, such as a patched copy
+root=$(cd "${BENCH_ROOT:-$(dirname "$0")/../..}" && pwd) || exit 1
+cd "$root" || exit 1
 out=build/bench/poppy
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-1}
