@@ -14,7 +14,7 @@ include grade/grade.mk
 .PHONY: ci bench mutants early check-floorplan signoff
 
 # what CI runs on every landing
-ci: bench eco-bench grade-bench-ci proofs proofs-bad ci-flow equivalence early check-floorplan
+ci: bench eco-bench grade-bench-ci bench-cases proofs proofs-bad ci-flow equivalence early check-floorplan
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench

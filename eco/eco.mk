@@ -158,3 +158,18 @@ eco-bad-cone: build/eco/bad_cone/ebro_xpe.def
 runs/eco.png: eco/picture.py build/flow/final/ebro_xpe.def build/eco/final/ebro_xpe.def
 	python3 eco/picture.py build/flow/final/ebro_xpe.def build/eco/final/ebro_xpe.def build/eco/final/changes.txt build/eco/final/eco.svg
 	convert build/eco/final/eco.svg -resize 640x -colors 64 $@
+
+# the csr run of revision 1.1 on copies with one known change: a command path one core_clk cycle deeper,
+# which the interface chapter allows, must pass, and a clear that drops the relocation refusal of its own
+# cycle must fail the search for the cycle in which a clear meets refusals
+bench_case = rm -rf build/cases/$(1) && mkdir -p build/cases && cp -r $(ECO_COPY) build/cases/$(1) && \
+	patch -s -p1 -d build/cases/$(1) < tests/cases/$(1).patch && BENCH_ROOT=build/cases/$(1) tools/sim/run_bench.sh +test=csr
+bench_case_log = build/cases/$(1)/build/bench/poppy/logs/test-csr.log
+
+.PHONY: bench-cases
+bench-cases: $(ECO_COPY)/design.json
+	$(call bench_case,csr_command_one_cycle_later)
+	@grep "a clear meets" $(call bench_case_log,csr_command_one_cycle_later)
+	! ( $(call bench_case,csr_clear_drops_relocation_refusal) )
+	grep -q "STRIPE_ERRORS 00000001, expected 0 or 2" $(call bench_case_log,csr_clear_drops_relocation_refusal)
+	@echo "bench cases: the deeper command path passes and the dropped refusal fails, as they must"
