@@ -20,7 +20,7 @@ $(addprefix proof-,$(PROOFS)): proof-%:
 
 # each proof on a copy of its unit with a known fault, which must fail on a trace from reset. The search is
 # deep enough to reach the fault.
-proofs-bad: $(addprefix proof-bad-,$(PROOFS))
+proofs-bad: $(addprefix proof-bad-,$(PROOFS)) proof-bad-clear
 
 $(addprefix proof-bad-,$(PROOFS)): proof-bad-%:
 	mkdir -p build/formal/bad_$*
@@ -29,3 +29,13 @@ $(addprefix proof-bad-,$(PROOFS)): proof-bad-%:
 		PROOF_DIR=build/formal/bad_$*/run PROOF_DEPTH=30
 	grep -q "DONE (FAIL" build/formal/bad_$*/run/sby.log
 	@echo "proof $* fails on $(PROOF_BAD_$*), as it must"
+
+# the command proof also holds a clear to the refusals of its own cycle, and fails on a copy that drops them
+.PHONY: proof-bad-clear
+proof-bad-clear:
+	mkdir -p build/formal/bad_clear
+	patch -s -o - rtl/xpe_csr.sv tests/cases/csr_clear_drops_refusals.patch > build/formal/bad_clear/xpe_csr.sv
+	! $(MAKE) --no-print-directory proof-command PROOF_UNIT=build/formal/bad_clear/xpe_csr.sv \
+		PROOF_DIR=build/formal/bad_clear/run PROOF_DEPTH=30
+	grep -q "DONE (FAIL" build/formal/bad_clear/run/sby.log
+	@echo "proof command fails on tests/cases/csr_clear_drops_refusals.patch, as it must"

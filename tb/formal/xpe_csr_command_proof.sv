@@ -91,11 +91,27 @@ module xpe_csr_command_proof
     end
   end
 
+  // a clear keeps the refusals of its own cycle, which the bench cannot tell from a clear one cycle later
+  logic clear_done = 1'b0;
+  logic [15:0] clear_errors;
+
+  always_ff @(posedge core_clk) begin
+    clear_done <= u_csr.command_run && u_csr.command_clear;
+    clear_errors <= 16'(stripe_error_event[0]) + 16'(stripe_error_event[1]);
+  end
+
+  always_comb begin
+    if (clear_done) begin
+      assert (u_csr.stripe_errors == clear_errors);
+    end
+  end
+
   // both values of the flag are taken by a command
   always_comb begin
     if (core_reset_seen && cfg_reset_seen) begin
       cover (u_csr.command_run && u_csr.command_clear);
       cover (u_csr.command_run && !u_csr.command_clear);
+      cover (clear_done && clear_errors == 16'd2);
     end
   end
 
