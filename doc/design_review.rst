@@ -162,3 +162,82 @@ the verification chapter).
      - Both ends of the command toggle are cleared while either domain is in
        reset, and the CSR port takes nothing while either is in reset.
      - ``test=csr``
+
+1.1 GHz grade
+-------------
+
+The plan of the 1.1 GHz grade, revision 1.1 laid out again for a 0.909 ns
+core clock in the same outline, was reviewed in the same way. Its findings
+continue the numbering of the first review, so they are cited as grade
+findings 14 to 18, apart from the cases of the second reading above.
+Findings 17 and 18 are answered now. The fixes of 14 to 16 belong to the
+grade's layout, and the checks that cover them have not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 14
+     - The ``core_clk`` mean latency that the top balances against is left
+       free. The integration notes give the top a mean of 308.4 ps at SS,
+       and every port budget counts from it. A new tree that lands at
+       290 ps passes the block's own sign-off, yet ``sched_status_ready``
+       then arrives 18.4 ps later than its 450 ps budget assumes in flat
+       timing at the top.
+     - serious
+     - The unscheduled ``core_clk`` mean at SS lands within 10 ps of
+       308.4 ps, held by the clock check after the tree and after routing,
+       and the integration notes state it.
+     - clock check after the tree and after routing on the grade's layout
+       (not run yet)
+   * - 15
+     - A netlist synthesized for the shorter period grows by about 8%, which
+       takes the starting utilization of the fixed outline from 53.98% to
+       about 55.5%, so the floorplan check fails from the first synthesis.
+     - serious
+     - The grade starts from revision 1.1's netlist as synthesized for
+       1.0 GHz. Speed comes from threshold-voltage swaps that keep the
+       footprint and from sizing after placement, and SLVT is not offered
+       to synthesis. An RTL change that moves the starting utilization goes
+       back to review.
+     - floorplan check on the grade's placement (not run yet)
+   * - 16
+     - The late reach and the hold cost of a skew offset were misstated.
+       With a mean of 308.4 ps and an insertion limit of 350 ps, a late
+       offset reaches only 41.6 ps, and at FF an offset is 0.59 to 0.68 of
+       its SS value. A register 40 ps late at SS loses 24 to 27 ps of FF
+       hold on every path into it, so the scan hop into it (+8.2 ps in
+       1.0) goes to about -17 ps.
+     - minor
+     - Late reach is 350 ps less the landed mean, and an FF offset is taken
+       as two thirds of its SS value. The scan hop into a late register
+       gets a hold buffer or is stitched from a register on the same leaf.
+     - clock check, hold at FF in sign-off and the hold-buffer share on the
+       grade's layout (not run yet)
+   * - 17
+     - The stripe change was counted in core cycles (5,156 at 1.0 GHz), but
+       it is two pages through egress at 400 MHz, about 5,670 core cycles
+       at 1.1 GHz. The bench derived ``nand_clk`` and ``scan_clk`` from the
+       core period, so at 0.909 ns it would have run ``nand_clk`` at
+       2.27 ns, and the workload's power would not be taken at the stated
+       clocks.
+     - minor
+     - The specification states the stripe change in ``nand_clk`` cycles
+       (Data flow), and the bench runs every clock at its own period.
+     - function checks of ``ebro_xpe_1100``: the runs apply 0.909, 1.818,
+       2.5 and 10 ns, and ``stripe_change_cycles`` is 5,674 (2,063
+       ``nand_clk`` cycles), against 5,156 (2,062) from the same bench at
+       1.0 ns
+   * - 18
+     - The ``cfg_clk`` setup uncertainty was rounded down. 3% of 1.818 ns is
+       54.54 ps, and 54.5 ps would allow less than the requirement.
+     - minor
+     - 54.6 ps, rounded up as 27.3 ps is for ``core_clk``.
+     - the grade's limits give 0.0546 ns, and the lock check of
+       ``ebro_xpe_1100`` finds them as locked. The sdc check of the grade's
+       constraints against them comes with the grade's layout.

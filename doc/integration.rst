@@ -92,7 +92,8 @@ Resets
 
 The three reset pins are asynchronous at the block's edge and active low, and each enters through a
 two-register synchronizer of its own clock. Each may be asserted alone. The pulse must last at least three
-cycles of its domain's clock with the clock running. The outcome of each reset alone is tabled in the
+cycles of its domain's clock with the clock running, and a ``core_rst_n`` pulse also longer than one
+``nand_clk`` period, because the NAND side of the egress FIFO samples the core reset. The outcome of each reset alone is tabled in the
 interface chapter.
 
 Port timing

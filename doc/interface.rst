@@ -78,7 +78,10 @@ second edge after the pin rises), every ready and valid output of the domain
 is 0, and the domain takes nothing. A transfer that completes at the edge at
 which the registers clear is lost with the rest of the domain's state. The
 shortest reset pulse is three cycles of the domain's clock, with the clock
-running.
+running. A ``core_rst_n`` pulse must also last longer than one ``nand_clk``
+period, because the NAND side of the egress FIFO samples the core reset on
+``nand_clk``. Three core cycles are 3.0 ns at 1.0 GHz and 2.73 ns at 1.1 GHz,
+against a ``nand_clk`` period of 2.5 ns.
 
 Host and relocation write streams
 ---------------------------------
@@ -209,10 +212,11 @@ Throughput
 With sequential offsets on both ports and no bank conflict between them,
 each port takes one beat per cycle and a 16 KiB page takes 1,024 cycles. A
 port that opens a new stripe waits until a slot is free, which takes the
-egress of the old page (1,024 beats at 400 MHz, about 2,600 core cycles)
-when no slot is free. The flush unit sends one page at a time, so when both
-ports change stripe together the second waits for two pages (about 5,200
-cycles; ``stripe_change_cycles`` in the workload run).
+egress of the old page when no slot is free (about 1,032 ``nand_clk``
+cycles). The flush unit sends one page at a time, so when both ports change
+stripe together the second waits for two pages (about 2,063 ``nand_clk``
+cycles, which is about 5,160 core cycles at 1.0 GHz and 5,670 at 1.1 GHz;
+``stripe_change_cycles`` in the workload run).
 
 Spill and fill streams
 ----------------------

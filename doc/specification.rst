@@ -79,9 +79,29 @@ egress FIFO. A slot is reused only when its page has left completely: for
 egress, when the last beat has been accepted at the egress port and that has
 been seen in the core domain; for a park, when the last spill beat has been
 taken. A stripe change therefore costs the port the egress time of the old
-page (1,024 beats at 400 MHz, about 2,600 core cycles) when no slot is free,
-and up to two pages (about 5,200 cycles) when both ports change stripe at
-once, because the flush unit sends one page at a time.
+page when no slot is free, and up to two pages when both ports change stripe
+at once, because the flush unit sends one page at a time. Egress is paced by
+``nand_clk``, so the cost is fixed in ``nand_clk`` cycles and grows in core
+cycles with the core clock.
+
+.. list-table:: Stripe change
+   :header-rows: 1
+
+   * - Pages waited for
+     - ``nand_clk`` cycles
+     - Core cycles at 1.0 GHz
+     - Core cycles at 1.1 GHz
+   * - one
+     - about 1,032
+     - about 2,580
+     - about 2,840
+   * - two
+     - about 2,063
+     - about 5,160
+     - about 5,670
+
+Each page is 1,024 egress beats, and the rest is the crossing of the last
+beat's acceptance into the core domain and the release of the slot.
 
 The scoreboard holds two entries for each active die. An entry is allocated
 at a line's foggy program and freed at its own fine verify, and the line's

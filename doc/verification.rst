@@ -9,7 +9,7 @@ taken from the Ebro-XPE microarchitecture chapter. The bench sees the design
 only at its ports, overrides no parameter and writes no file. A run is chosen
 by plusargs (``+test=NAME``, and ``+seed=N`` for the random runs) and ends
 with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog ends a run that is still
-busy after a fixed number of cycles and prints where it stopped.
+busy after a fixed time and prints where it stopped.
 
 Two short checks stand beside the bench. The scan shift check sends a
 pattern through every chain of the placed netlist, and the four-state reset
@@ -67,13 +67,45 @@ stimulus and the same log.
 Clocks and resets
 ~~~~~~~~~~~~~~~~~
 
-``core_clk`` has the period given by ``+period_ns``. ``cfg_clk`` toggles at
-every rising ``core_clk`` edge, which gives twice the period with rising edges
-aligned to every second ``core_clk`` edge. ``nand_clk`` has 2.5 times the
-period and starts 0.37 periods late, so its edges never meet those of
-``core_clk``. ``scan_clk`` has ten times the period (10 ns) and runs only in
-the scan clock phase, while the three functional clocks are stopped.
+Every clock runs at its own period, which a plusarg can set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Plusarg
+     - Default
+     - Phase
+   * - ``core_clk``
+     - ``+period_ns``
+     - 1.0 ns
+     - first rising edge half a period after time 0
+   * - ``cfg_clk``
+     - none
+     - twice ``core_clk``
+     - toggles at every rising ``core_clk`` edge
+   * - ``nand_clk``
+     - ``+nand_period_ns``
+     - 2.5 ns
+     - starts 0.37 ``core_clk`` periods late
+   * - ``scan_clk``
+     - ``+scan_period_ns``
+     - 10 ns
+     - runs only in the scan clock phase, while the functional clocks are
+       stopped
+
+The bench's time step is 1 fs, so a 0.909 ns period is kept exactly and no
+``nand_clk`` edge falls on a ``core_clk`` edge at 1.0 or 0.909 ns.
 ``scan_en`` and ``scan_in`` are held at 0.
+
+A wait that covers work paced by ``nand_clk`` or ``scan_clk`` counts that
+clock: the window after a core reset in which egress beats are ignored (ten
+``nand_clk`` cycles), the hand-over to and from ``scan_clk`` (half a
+``scan_clk`` period, and three ``nand_clk`` cycles of reset before the
+functional clocks run again), and the watchdog. The watchdog limits are
+``core_clk`` cycles at 1.0 GHz beside a 400 MHz ``nand_clk``, and stretch with
+whichever clock is slower than that. A core reset is lengthened where it would
+not outlast a ``nand_clk`` period, as the interface chapter requires.
 
 All three resets are held for the first 18 core cycles. No output is judged
 until 12 cycles into that reset, so a netlist that starts from a random state
@@ -170,9 +202,10 @@ cases of the protocol models chapter (Findings), named by their trace.
      - Both slots open. The host sends one beat of a stripe that DRAM never
        held and, right behind it, one beat of its open stripe. The open
        stripe must be parked with that beat in its spilled page, and the new
-       stripe refilled. The old stripe then resumes (it is refilled and the
-       new one parked), and all three stripes complete. Expects 2 spills and
-       3 refills.
+       stripe refilled. ``fill_req_ready`` is held low until the refill
+       request has waited 8 cycles. The old stripe then resumes (it is
+       refilled and the new one parked), and all three stripes complete.
+       Expects 2 spills and 3 refills.
      - Stripes and slots, Spill and fill streams
      - models, draining stripe
    * - ``stripes``, park and refill
@@ -204,8 +237,9 @@ cases of the protocol models chapter (Findings), named by their trace.
    * - ``core_reset``
      - A 3-cycle core reset while a page is in egress (after 300 beats), with
        both ports and the scheduler busy, and a 6-cycle one while both ports
-       stream. New pages, commands and a CSR read are offered during the
-       reset, so they are taken in the first cycle that allows it.
+       stream, 10 cycles after 40 scheduler commands are queued. New pages,
+       commands and a CSR read are offered during the reset, so they are
+       taken in the first cycle that allows it.
        ``egress_tvalid`` must fall, and ``PAGES_SENT`` restarts from 0.
      - Resets of one domain alone
      - 4, 5
@@ -219,17 +253,21 @@ cases of the protocol models chapter (Findings), named by their trace.
      - A 3-cycle nand reset after 400 beats of a page, with the next host
        stripe waiting for that slot, then a 4-cycle one after 700 beats of
        that stripe with nothing waiting, then a 3-cycle one after 960
-       beats, when the whole page is in the FIFO. The last 3-cycle reset
-       comes after 100 beats of a page whose ``PARITY_READY`` still waits
-       behind a full status queue (``sched_status_ready`` low, commands
-       queued). Each gives one ``FLUSH_RESTART``, the page is sent again
-       from offset 0 and must match. Relocation traffic must go on during
-       the reset. Then a reset with the flush unit idle, two while a
+       beats, when the whole page is in the FIFO. The relocation stripe must
+       still be open at the 4-cycle reset, so the relocation port holds its
+       last 64 beats back if egress is slow to reach 700 beats. The last
+       3-cycle reset comes after 100 beats of a page whose ``PARITY_READY``
+       still waits behind a full status queue (``sched_status_ready`` low,
+       commands queued). Each gives one ``FLUSH_RESTART``, the page is sent
+       again from offset 0 and must match. Relocation traffic must go on
+       during the reset. Then a reset with the flush unit idle, two while a
        waiting stripe is announced behind a ``PARITY_SENT`` held by a full
        status queue, one in the copy step followed by a second while its
        ``FLUSH_RESTART`` record waits, and one in the finish step with a
-       stripe waiting. Only the copy and finish steps may restart (6
-       ``FLUSH_RESTART`` in all), and ``PAGES_SENT`` must read 9.
+       stripe waiting. Wherever the status queue must be full, commands are
+       sent until one stalls, and the reset fails the run if none is stalled.
+       Only the copy and finish steps may restart (6 ``FLUSH_RESTART`` in
+       all), and ``PAGES_SENT`` must read 10.
      - Resets of one domain alone, Parity egress
      - 5, 14
    * - ``csr``
@@ -257,7 +295,7 @@ cases of the protocol models chapter (Findings), named by their trace.
        checks 40 cycles of read return, a read of ``ID``, and one page sent
        with both page flags, which must leave at egress unchanged between a
        ``PARITY_READY`` and a ``PARITY_SENT``. The design is then reset on
-       the functional clocks.
+       the functional clocks, for at least three ``nand_clk`` cycles.
      - Clocks, resets and test
      -
    * - ``random`` (seeds 1, 2, 3)
@@ -284,7 +322,9 @@ last beat of the old stripe is accepted to the cycle in which the last beat
 of the new stripe's first page is accepted, minus 1,024. The figure is the
 larger of the two ports. Both ports change stripe together and the flush
 unit sends one page at a time, so the second port waits for two egress pages
-(about 2 x 2,560 cycles) and the first for one.
+and the first for one. The run also prints both ports' figures in
+``nand_clk`` cycles, in which the specification states them (about 2,063 and
+1,032).
 
 Interpretations
 ~~~~~~~~~~~~~~~
@@ -317,7 +357,10 @@ Running
 
 Sign-off builds the bench in Verilator with the RTL, the macro models
 ``tb/models/fakeram_256x128.v`` and ``tb/models/fakeregfile_64x64.v`` and
-runs each plusargs entry with ``+period_ns=1`` added:
+runs each plusargs entry with ``+period_ns`` added, 1 for releases 1.0 and
+1.1 and 0.909 for the 1.1 GHz grade (``signoff/ebro_xpe_1100.toml``, whose
+design description is made from the patched copy of revision 1.1 with the
+grade's clocks):
 
 .. code-block:: text
 
@@ -327,7 +370,8 @@ runs each plusargs entry with ``+period_ns=1`` added:
    +test=scoreboard    +test=csr          +test=random +seed=3
 
 ``tools/sim/run_bench.sh`` runs the same entries in the four-state simulator
-(see ``tools/``). The kit's model of the clock-gate cell drives its output
+(see ``tools/``), at the period in ``PERIOD_NS`` and on another source tree
+of the same layout named by ``BENCH_ROOT``. The kit's model of the clock-gate cell drives its output
 through nets that only its timing checks drive, and Verilator leaves them
 undriven, so ``tb/models/ICGx1_ASAP7_75t_R.v`` holds a behavioural model (a
 latch open while ``CLK`` is low, ``GCLK`` = ``CLK`` and the latched
@@ -336,89 +380,72 @@ latch open while ``CLK`` is low, ``GCLK`` = ``CLK`` and the latched
 Results
 -------
 
-Run with ``+period_ns=1`` on the RTL of the current tree. Times are
-wall-clock seconds of the simulation alone in Verilator, four runs at a
-time, except for ``nand_reset`` and ``csr``, which were timed alone after
-their new phases. The four-state simulator gives the same logs.
+The bench has run every clock at its own period since commit ``12fed1d``,
+and its steps reach what they name at any clock ratio since ``bf2e348``,
+whose bench gave the results below. Every run passes at ``+period_ns=1`` and
+at ``+period_ns=0.909``, in Verilator and in the four-state simulator, whose
+logs are the same line for line. Counts are those of the 1.0 ns runs, with the 0.909 ns value where it
+differs.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Verilator
-     - Seconds
-     - Four-state
      - Figures and counts
    * - ``workload``
-     - pass
-     - 0.22
-     - pass
      - ``page_cycles`` 1024, ``stripe_change_cycles`` 5156 (host 2582,
-       relocation 5156)
+       relocation 5156), or 2,062 and 1,033 ``nand_clk`` cycles. At 0.909 ns
+       5674 (host 5674, relocation 2835), or 2,063 and 1,031.
    * - ``banks``
-     - pass
-     - 0.38
-     - pass
      - host stalled 2502 cycles, relocation 2608, contested stripe bound
-       to the relocation port
+       to the relocation port (the host port at 0.909 ns)
    * - ``stripes``
-     - pass
-     - 0.59
-     - pass
      - 6 spills, 7 refills, 1 ``FILL_ERROR``, 64 refusals, 13 pages
    * - ``scoreboard``
-     - pass
-     - 0.02
-     - pass
      - 728 commands, 328 notices
    * - ``core_reset``
-     - pass
-     - 0.22
-     - pass
-     -
+     - 100 commands taken, 20 notices, 2 pages
    * - ``cfg_reset``
-     - pass
-     - 0.08
-     - pass
-     -
+     - 30 commands, 6 notices, 2 pages
    * - ``nand_reset``
-     - pass
-     - 0.57
-     - pass
-     - 6 ``FLUSH_RESTART``, 9 pages
+     - 6 ``FLUSH_RESTART``, 10 pages. At 0.909 ns the relocation port held
+       its last 64 beats back before the 4-cycle reset, and at 1.0 ns 187
+       beats were still to send.
    * - ``csr``
-     - pass
-     - 0.10
-     - pass
-     -
+     - 3 commands, no page
    * - ``readret``
-     - pass
-     - 0.06
-     - pass
      - 856 cycles checked across 3 core resets, then 40 cycles, 1,024
        egress beats and 2 records on ``scan_clk``
    * - ``random`` seed 1
-     - pass
-     - 0.75
-     - pass
      - 7 stripes, 2 spills, 800 commands, 277 notices
    * - ``random`` seed 2
-     - pass
-     - 0.40
-     - pass
      - 5 stripes, 3 spills, 800 commands, 262 notices
    * - ``random`` seed 3
-     - pass
-     - 0.26
-     - pass
-     - 5 stripes, 2 spills, 800 commands, 272 notices
+     - 5 stripes, 2 spills (1 at 0.909 ns), 800 commands, 272 notices
 
-The sign-off bench and coverage checks (``--only lock,design,bench,coverage``)
-pass. Coverage reaches 99.5% of lines (838 of 842) and 99.4% of branches (343
-of 345). What is left is the ``default`` arm of the flush step and slot state
-cases, which no state reaches. The ``readret`` run toggles ``scan_clk``, so
-design.json gives ``scan_clk`` a ``period_ns`` of 10, which that run applies.
-The random run also passes for seeds 4 to 15.
+The twelve runs take 7.0 s together in sign-off at 1.0 ns, 10.9 s with
+revision 1.1 at 1.0 ns and 10.5 s with revision 1.1 at 0.909 ns, against the
+40 s that the sign-off allows. The
+sign-off bench and coverage checks pass at both periods. Coverage reaches
+99.5% of lines (838 of 842) and 99.4% of branches (343 of 345). What is left
+is the ``default`` arm of the flush step and slot state cases, which no state
+reaches. The ``readret`` run toggles ``scan_clk``, so design.json gives
+``scan_clk`` a ``period_ns`` of 10, which that run applies. The random run
+also passes for seeds 4 to 15 at both periods.
+
+At 1.0 ns the bench of this tree drives the design exactly as the bench of
+release 1.1 did in nine of the twelve runs (eight of revision 1.1's, whose
+``csr`` run has the search). Each run was traced at every signal of ``dut``
+with both benches, and the traces are equal. The ``stripes``,
+``core_reset`` and ``nand_reset`` runs changed on purpose (a held refill
+request, a busy scheduler at the reset, a stripe waiting in the finish
+step), and their figures and counts are those above. ``runs/bench_periods.rst``
+records these comparisons.
+
+Coverage of the two periods was also compared line by line for each run. At
+0.909 ns no line or branch of a module is lost. A held refill request was
+reached only by the timing of ``random`` seed 1 at 1.0 ns and not at
+0.909 ns, so the ``stripes`` run now holds one on purpose.
 
 Mutants
 ~~~~~~~
@@ -511,6 +538,15 @@ after the next ``cfg_clk`` edge, where the mutant's flag can differ. The
 faulty copy passes ``command_toggle`` through two synchronizer registers in
 the core domain, so that the command runs after the next ``cfg_clk`` edge,
 and fails 19 steps from reset.
+
+The same proof holds a second property: after a clear, ``STRIPE_ERRORS``
+equals the refusals of the clear's own cycle. The bench cannot tell a clear
+that drops them from a legal clear one cycle later (see Revision 1.1), so
+the unit proof keeps that fault out of the RTL. Its cover task reaches a
+clear that meets two refusals, and ``make proofs-bad`` runs it on a copy
+whose clear drops them (``tests/cases/csr_clear_drops_refusals.patch``),
+which fails one step from the start. The proof runs on 1.0's CSR unit and,
+through ``make eco-proofs``, on 1.1's.
 
 The check was run again with the new tests (``--only
 lock,design,bench,coverage,mutants``, about seven minutes on four threads).
@@ -695,36 +731,50 @@ to a copy of the sources under ``build/eco/src``. The runs are those of 1.0. ``I
 version 1 wherever the bench reads it. The reference model gives ``STRIPE_ERRORS`` as the number of
 refusals held at 0xFFFF, and the ``stripes`` run checks the register against it. The ``csr`` run ends with
 the saturation sequence below. Every refusal in it is a real beat that a port sends to the other port's
-stripe, and both ports refuse in the same cycle wherever the sequence allows, so the 65,534 refusals of a
-fill take 65,556 cycles.
+stripe, and both ports refuse in the same cycle wherever the sequence allows, so the 65,532 refusals of a
+fill take 65,553 cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
      - Expected ``STRIPE_ERRORS``
+   * - a clear with a refusal on each port in one cycle, offered 0, 1, 2 and more cycles after the
+       write starts, until the refusals are kept, then once more a cycle later
+     - 0 until the meeting cycle, 2 from it
    * - both ports refuse until the count is 0xFFFE
      - 0xFFFE
    * - one refusal on each port at the same edge
      - 0xFFFF, not 0x0000
    * - refusals on the host port alone, the relocation port alone, both, then 100 pairs
      - 0xFFFF
-   * - a clear, with both ports refusing one cycle before it
+   * - a clear, with both ports refusing one cycle before the meeting cycle
      - 0
    * - a second fill to 0xFFFE, then two host refusals one after the other
      - 0xFFFF after the first and after the second
-   * - a clear at 0xFFFF in the same core cycle as a refusal on both ports
-     - 2, and ``COMMANDS`` reads 3
+   * - a clear at 0xFFFF with a refusal on both ports in the meeting cycle
+     - 2, and ``COMMANDS`` counts every clear
 
-The bench lands the last clear on the refusals by a fixed offset from ``csr_awvalid``
-(``CLEAR_MEETS_REFUSAL``, one cycle), which was measured on this RTL. The two clear steps pin the cycle,
-since one cycle earlier reads 0 and the offset itself reads 2. An RTL whose command latency differs but
-still meets the interface chapter would fail these steps.
+The interface chapter allows a command to act up to three cycles after its write response, so the bench
+does not assume the cycle in which a clear meets refusals. It searches for it from the counter. Each try
+starts at the same ``cfg_clk`` phase, and the first delay at which the clear keeps both refusals is the
+meeting cycle (three cycles after the write starts on this RTL, in both simulators). The search fails the
+run if a try reads anything but 0 or 2, if the first try already keeps the refusals, or if none does within
+12 cycles. ``make bench-cases`` shows both sides. With the command path one cycle deeper
+(``tests/cases/csr_command_one_cycle_later.patch``) the search finds the meeting a cycle later and the run
+passes, where the bench of release 1.1 failed (``register 010 reads 00000000, expected 00000002``). A
+clear that keeps only the host port's refusal of its cycle
+(``tests/cases/csr_clear_drops_relocation_refusal.patch``) fails the search (``STRIPE_ERRORS 00000001,
+expected 0 or 2``).
 
 The sign-off's mutant check drew no mutant in the saturation logic. Five faulty copies made by hand were run
-on the ``csr`` run, and each failed it: plain wrapping, a compare above 0x10000, saturation at 0xFFFE, a clear
-that drops the event of its cycle, and a clear that keeps 0xFFFF. A second draw of mutants (seed 2) passed
-exactly at the bars, with 26 of 30 and 14 of 20 caught, and none of its survivors lies in the new logic.
+on the ``csr`` run. Four fail it: plain wrapping, a compare above 0x10000, saturation at 0xFFFE and a clear
+that keeps 0xFFFF. The fifth, a clear that drops both refusals of its own cycle, passes since the search was
+added. At the ports it behaves as a correct clear one cycle later, which the interface chapter allows, so a
+bench that accepts every legal command latency cannot reject it. The bench of release 1.1 caught it only
+because it assumed the latency. The unit proof of the CSR (see Mutants) now fails on it. A second draw of mutants (seed 2) passed exactly at the bars, with 26 of 30
+and 14 of 20 caught, and none of its survivors lies in the new logic. That draw was made with the bench of
+release 1.1.
 
 The ECO's routed netlist is proved equal to the patched RTL by the sign-off command (``equiv`` and ``rtl``)
 and by ``make eco-equivalence-routed``. Two faults of the ECO configuration show that a bad ECO fails:
@@ -762,6 +812,7 @@ Not covered
   unit under the assumptions given under Mutants, not on the whole design.
 - The equivalence proofs hold ``scan_en`` at 0. Scan mode is covered only by
   the scan shift check.
-- In revision 1.1 the clear that meets a refusal is placed by a fixed
-  offset measured on the RTL, and the saturation logic had no mutant of its
-  own (see Revision 1.1).
+- In revision 1.1 the saturation logic had no mutant of its own, and a
+  clear that drops both refusals of its own cycle passes the bench, because
+  it looks at the ports like a legal clear one cycle later (see Revision
+  1.1). Only the unit proof of the CSR rejects it.

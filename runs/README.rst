@@ -208,6 +208,15 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0
      - 19,552 (1.1)
      - 51,214 (1.1)
+   * - `Bench at each clock's own period, for the 1.1 GHz grade <bench_periods.rst>`_
+     - function checks (bench, coverage, mutants, gate level)
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - unchanged
+     - unchanged
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.
