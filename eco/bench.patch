@@ -18,7 +18,7 @@
    endtask
  
    // refusals from the slot that the relocation port opened first
-@@ -1793,7 +1795,7 @@
+@@ -1795,7 +1797,7 @@
      check_register(12'hffc, 32'h0);
      csr_write(REG_ID, 32'hffff_ffff);
      csr_write(12'h040, 32'hffff_ffff);
@@ -27,7 +27,7 @@
      csr_write(REG_CONTROL, 32'h0);
      check_register(REG_CONTROL, 32'h0);
  
-@@ -1902,6 +1904,149 @@
+@@ -1904,6 +1906,149 @@
      csr_write(REG_COMMAND, 32'h0);
      settle_command();
      check_register(REG_COMMANDS, 32'd1);
@@ -177,7 +177,7 @@
    endtask
  
    // read-return pass-through across resets
-@@ -1997,7 +2142,7 @@
+@@ -1999,7 +2144,7 @@
      value = csr_rdata;
      @(negedge scan_clk);
      csr_rready = 1'b0;
@@ -186,7 +186,7 @@
  
      phase = "one page through the banks and egress on scan_clk";
      stripe = next_stripe;
-@@ -2233,7 +2378,7 @@
+@@ -2235,7 +2380,7 @@
        "core_reset": limit = 60000;
        "cfg_reset": limit = 60000;
        "nand_reset": limit = 80000;
@@ -195,7 +195,7 @@
        "readret": limit = 60000;
        default: limit = 200000;
      endcase
-@@ -2334,7 +2479,7 @@
+@@ -2336,7 +2481,7 @@
  
      csr_read(REG_ID, identity);
      word_lines = int'(identity[7:0]);

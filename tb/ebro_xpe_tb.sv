@@ -1661,6 +1661,7 @@ module ebro_xpe_tb;
     for (int page = 0; page < 6; page++) push_page(1, reloc_b, page == 0, page == 5, ORDER_SEQUENTIAL, 30);
     wait_parity_ready(host_a);
     while (egress_current.size() < 400) @(negedge core_clk);
+    if (beats[0].size() == 0) fail("the next host stripe was not waiting for the slot at the reset");
     reloc_count = accepted_count[1];
     pulse_nand_reset(3);
     if (accepted_count[1] == reloc_count) fail("relocation traffic stopped during nand reset");
@@ -1674,6 +1675,7 @@ module ebro_xpe_tb;
       if (beats[1].size() <= 64) port_hold[1] = 1;
       @(negedge core_clk);
     end
+    if (beats[1].size() == 0) fail("the relocation stripe had landed before the reset");
     pulse_nand_reset(4);
     port_hold[1] = 0;
     wait_sent(host_c);
