@@ -255,7 +255,9 @@ cases of the protocol models chapter (Findings), named by their trace.
        that stripe with nothing waiting, then a 3-cycle one after 960
        beats, when the whole page is in the FIFO. The relocation stripe must
        still be open at the 4-cycle reset, so the relocation port holds its
-       last 64 beats back if egress is slow to reach 700 beats. The last
+       last 64 beats back if egress is slow to reach 700 beats. The run fails
+       if the relocation stripe has landed at that reset, or if the next
+       host stripe is no longer queued at the first. The last
        3-cycle reset comes after 100 beats of a page whose ``PARITY_READY``
        still waits behind a full status queue (``sched_status_ready`` low,
        commands queued). Each gives one ``FLUSH_RESTART``, the page is sent
@@ -381,8 +383,8 @@ Results
 -------
 
 The bench has run every clock at its own period since commit ``12fed1d``,
-and its steps reach what they name at any clock ratio since ``bf2e348``,
-whose bench gave the results below. Every run passes at ``+period_ns=1`` and
+and its steps reach what they name at any clock ratio since ``bf2e348``.
+The results below are those of the bench of ``69c3389``. Every run passes at ``+period_ns=1`` and
 at ``+period_ns=0.909``, in Verilator and in the four-state simulator, whose
 logs are the same line for line. Counts are those of the 1.0 ns runs, with the 0.909 ns value where it
 differs.
@@ -423,8 +425,8 @@ differs.
    * - ``random`` seed 3
      - 5 stripes, 2 spills (1 at 0.909 ns), 800 commands, 272 notices
 
-The twelve runs take 7.0 s together in sign-off at 1.0 ns, 10.9 s with
-revision 1.1 at 1.0 ns and 10.5 s with revision 1.1 at 0.909 ns, against the
+The twelve runs take 7.7 s together in sign-off at 1.0 ns, 11.4 s with
+revision 1.1 at 1.0 ns and 10.8 s with revision 1.1 at 0.909 ns, against the
 40 s that the sign-off allows. The
 sign-off bench and coverage checks pass at both periods. Coverage reaches
 99.5% of lines (838 of 842) and 99.4% of branches (343 of 345). What is left

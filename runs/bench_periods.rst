@@ -33,24 +33,49 @@ cycles of reset after the ``scan_clk`` run at 0.909 ns, and the two steps whose 
 at any ratio. Each is fixed above. Checks in the bench's own copy showed 187 relocation beats left at the
 restart at 1.0 ns and the hold taking effect at 582 egress beats at 0.909 ns.
 
+The new checks were each seen to fail once, on a copy of the bench with the step they guard undone, at
+0.909 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Run
+     - Failure
+   * - relocation hold removed
+     - ``nand_reset``
+     - ``the relocation stripe had landed before the reset``
+   * - second batch of scheduler commands removed
+     - ``core_reset``
+     - ``scheduler idle at the reset``
+   * - ``sched_status_ready`` left high in the full-queue step
+     - ``nand_reset``
+     - ``status queue not full at the reset``
+
+The search for the clear's meeting cycle fails on ``tests/cases/csr_clear_drops_relocation_refusal.patch``
+(``make bench-cases``). The check that the next host stripe still waits at the first restart, the one
+that the stripe waiting in the finish step has landed and the one that the refill request stays up while
+held were not seen to fail.
+
 Sign-off runs
 -------------
 
-Three runs of commit ``bf2e348`` (bench of this record), from the tree with the layouts of release 1.1:
+Three runs of commit ``69c3389``, whose bench is the one of this record, from a tree with the layouts of
+release 1.1:
 
 .. code-block:: text
 
    signoff run signoff/ebro_xpe.toml -j 5 --only lock,design,bench,coverage,mutants,gatesim
-   PASS  bench        18 of 18 items passed, 124 s
-   PASS  coverage     3 of 3 items passed, 165 s
-   PASS  gatesim      24 of 24 items passed, 687 s
-   PASS  mutants      2 of 2 items passed, 887 s
+   PASS  bench        18 of 18 items passed, 114 s
+   PASS  coverage     3 of 3 items passed, 118 s
+   PASS  gatesim      24 of 24 items passed, 634 s
+   PASS  mutants      2 of 2 items passed, 778 s
    figures: bench_page_cycles=1024 bench_stripe_change_cycles=5156
    SIGNOFF PARTIAL ebro_xpe (not signed off): 6 passed; not run: size, equiv, ...
 
    signoff run signoff/ebro_xpe_eco.toml -j 5 --only lock,design,bench,coverage,mutants,gatesim
-   PASS  gatesim      24 of 24 items passed, 869 s
-   PASS  mutants      2 of 2 items passed, 1011 s
+   PASS  gatesim      24 of 24 items passed, 751 s
+   PASS  mutants      2 of 2 items passed, 889 s
    figures: bench_page_cycles=1024 bench_stripe_change_cycles=5156
    SIGNOFF PARTIAL ebro_xpe_eco (not signed off): 6 passed; not run: size, equiv, ...
 
@@ -97,25 +122,26 @@ Three runs of commit ``bf2e348`` (bench of this record), from the tree with the 
      - 29 of 30, 19 of 20
    * - Twelve runs together
      - 7.4 s
-     - 7.0 s
+     - 7.7 s
      - 8.9 s
-     - 10.9 s
-     - 10.5 s
+     - 11.4 s
+     - 10.8 s
 
 The release columns are those of the release run of ``bf6d5b4``, whose bench figures equal
-``runs/signoff.csv``. The same mutants 7 and 98 survive in all three. Gate-level runs were made for 1.0 and 1.1 only, since the
-grade has no netlist yet.
+``runs/signoff.csv``. The same mutants 7 and 98 survive in all three. Gate-level runs were made for 1.0 and
+1.1 only, since the grade has no netlist yet.
 
 At 1.0 ns
 ---------
 
-Each run of the old and new bench was traced at every signal of ``dut`` (Verilator, ``$dumpvars`` from a
-bound module outside the repository) and the traces compared after scaling the time step. Of the 1.0
-runs, ``workload``, ``banks``, ``scoreboard``, ``cfg_reset``, ``csr``, ``readret`` and the three random
-runs are equal, about 83 million value changes in all. Of revision 1.1's, the same runs but ``csr`` are
-equal. ``stripes``, ``core_reset``, ``nand_reset`` and 1.1's ``csr`` differ by the steps listed above. The
-printed lines of the equal runs are the same apart from the new line with the stripe change in ``nand_clk``
-cycles.
+Each run of the bench of release 1.1 and of commit ``bf2e348`` was traced at every signal of ``dut``
+(Verilator, ``$dumpvars`` from a bound module outside the repository) and the traces compared after scaling
+the time step. Of the 1.0 runs, ``workload``, ``banks``, ``scoreboard``, ``cfg_reset``, ``csr``, ``readret``
+and the three random runs are equal, about 83 million value changes in all. Of revision 1.1's, the same runs
+but ``csr`` are equal. ``stripes``, ``core_reset``, ``nand_reset`` and 1.1's ``csr`` differ by the steps
+listed above. The printed lines of the equal runs are the same apart from the new line with the stripe
+change in ``nand_clk`` cycles. Commit ``69c3389`` only adds two checks to ``nand_reset``, and every run
+prints the same lines as with ``bf2e348``.
 
 At other clock ratios
 ---------------------
@@ -125,7 +151,8 @@ and 2.7 ns. An earlier state of the bench failed one run, ``core_reset`` at 0.8 
 ``egress_tvalid did not fall after a core reset``. A 3-cycle core reset of 2.4 ns can fall between two
 ``nand_clk`` edges, and the NAND side of the egress FIFO then never sees it. The interface chapter now
 states that a core reset must outlast a ``nand_clk`` period (2.73 ns against 2.5 ns at 1.1 GHz), and the
-bench lengthens a shorter pulse. With the final bench every run passes at every point of the grid.
+bench lengthens a shorter pulse. With the bench of ``69c3389`` every run of both benches passes at every
+point of the grid (24 points, 576 runs).
 
 Coverage of each run was compared line by line between 1.0 and 0.909 ns. No line or branch of a module is
 lost at 0.909 ns. One branch of the reorder queue is reached on the relocation port's instance instead of
@@ -135,7 +162,7 @@ Both simulators
 ---------------
 
 ``tools/sim/run_bench.sh`` passes all twelve runs in the four-state simulator at ``PERIOD_NS=1`` and at
-``PERIOD_NS=0.909``, and its logs equal Verilator's line for line at both. An earlier state of the search
+``PERIOD_NS=0.909`` with the bench of ``69c3389``, and its logs equal Verilator's line for line at both. An earlier state of the search
 for the clear's meeting cycle queued its refusals at a falling ``cfg_clk`` edge, which is a rising
 ``core_clk`` edge, and the two simulators found different cycles (3 and 4). The refusals are now queued at
 a falling ``core_clk`` edge, and both find 3.
