@@ -1,19 +1,31 @@
 # functional mode, in ps and fF
 
-# clocks
-create_clock -name core_clk -period 1000 [get_ports core_clk]
-create_clock -name cfg_clk -period 2000 -waveform {0 1000} [get_ports cfg_clk]
-create_clock -name nand_clk -period 2500 [get_ports nand_clk]
+# clock periods and setup uncertainties
+# each configuration sets them as variables of its modes, and the flow of each configuration in its settings.
+# The defaults are those of releases 1.0 and 1.1: core_clk at 1.0 GHz with 3% of its period, cfg_clk divided
+# 2:1 from it, nand_clk at 400 MHz.
+foreach {name value} {core_period 1000 core_setup_uncertainty 30 cfg_period 2000 cfg_setup_uncertainty 60
+        nand_period 2500 nand_setup_uncertainty 75} {
+    if {![info exists ::$name]} {
+        set ::$name [expr {[info exists ::env($name)] ? $::env($name) : $value}]
+    }
+}
 
-set_clock_uncertainty -setup 30 [get_clocks core_clk]
-set_clock_uncertainty -setup 60 [get_clocks cfg_clk]
-set_clock_uncertainty -setup 75 [get_clocks nand_clk]
+# clocks
+create_clock -name core_clk -period $::core_period [get_ports core_clk]
+create_clock -name cfg_clk -period $::cfg_period -waveform [list 0 [expr {$::cfg_period / 2.0}]] [get_ports cfg_clk]
+create_clock -name nand_clk -period $::nand_period [get_ports nand_clk]
+
+set_clock_uncertainty -setup $::core_setup_uncertainty [get_clocks core_clk]
+set_clock_uncertainty -setup $::cfg_setup_uncertainty [get_clocks cfg_clk]
+set_clock_uncertainty -setup $::nand_setup_uncertainty [get_clocks nand_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk cfg_clk nand_clk}]
 
 # cfg_clk is divided from the source of core_clk, so their paths are timed. The integration notes allow 20 ps of
 # phase error between the two clock pins, which is added to the larger setup uncertainty and to the hold uncertainty.
-set_clock_uncertainty -setup 80 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
-set_clock_uncertainty -setup 80 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+set cross_setup_uncertainty [expr {max($::core_setup_uncertainty, $::cfg_setup_uncertainty) + 20}]
+set_clock_uncertainty -setup $cross_setup_uncertainty -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+set_clock_uncertainty -setup $cross_setup_uncertainty -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 set_clock_uncertainty -hold 28 -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_clock_uncertainty -hold 28 -from [get_clocks cfg_clk] -to [get_clocks core_clk]
 
@@ -96,7 +108,7 @@ set_false_path -hold -from $reset_ports
 # stage of a synchronizer. One core_clk period keeps the pointer bits within one count of each other at the
 # far side, and hold there has no meaning because the first stage may resolve either way.
 set crossing_stages [get_pins -hierarchical u_egress_fifo.*.stage1*/D]
-set_max_delay 1000 -ignore_clock_latency -to $crossing_stages
+set_max_delay $::core_period -ignore_clock_latency -to $crossing_stages
 set_false_path -hold -to $crossing_stages
 
 # scan ports

@@ -1,9 +1,17 @@
 # scan shift mode, in ps and fF
 
+# clock period and setup uncertainty
+# each configuration sets them as variables of its modes; the defaults are the tester's 100 MHz and 3%.
+foreach {name value} {scan_period 10000 scan_setup_uncertainty 300} {
+    if {![info exists ::$name]} {
+        set ::$name [expr {[info exists ::env($name)] ? $::env($name) : $value}]
+    }
+}
+
 # clock
 # scan_clk reaches every register and macro clock pin through the clock muxes.
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+create_clock -name scan_clk -period $::scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup $::scan_setup_uncertainty [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # test pins held in shift, where the functional clocks stand still low
@@ -38,19 +46,20 @@ source $signoff_sdc
 set scan_outside [at_mean_arrival scan_clk]
 
 # scan chains
-# the tester drives scan_in and strobes scan_out with 2000 ps (20% of the period) on each side.
-set_input_delay {*}$scan_outside -max 2000 [get_ports scan_in*]
+# the tester drives scan_in and strobes scan_out with 20% of the period on each side.
+set scan_budget [expr {0.2 * $::scan_period}]
+set_input_delay {*}$scan_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
+set_output_delay {*}$scan_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 
 # functional ports
 # the surrounding logic shifts on scan_clk too, and every other port keeps the same 20% budget.
 set other_inputs [delete_from_list [all_inputs] [get_ports {core_clk cfg_clk nand_clk scan_clk core_rst_n cfg_rst_n nand_rst_n test_mode scan_en scan_in*}]]
 set other_outputs [delete_from_list [all_outputs] [get_ports scan_out*]]
-set_input_delay {*}$scan_outside -max 2000 $other_inputs
+set_input_delay {*}$scan_outside -max $scan_budget $other_inputs
 set_input_delay {*}$scan_outside -min 0 $other_inputs
-set_output_delay {*}$scan_outside -max 2000 $other_outputs
+set_output_delay {*}$scan_outside -max $scan_budget $other_outputs
 set_output_delay {*}$scan_outside -min 0 $other_outputs
 
 # resets

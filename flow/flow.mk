@@ -8,7 +8,7 @@ build/flow/%/inputs.md5: FORCE
 .PHONY: FORCE
 FORCE:
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/open_stage.tcl constraints/func.sdc
+FLOW_COMMON := flow/settings.tcl $(wildcard flow/base_settings.tcl) flow/libraries.tcl flow/open_stage.tcl constraints/func.sdc
 
 # layout stages, each from the one before
 INPUTS_floorplan = flow/floorplan.tcl flow/edges.tcl $(FLOW_COMMON) build/flow/synth/ebro_xpe.v
