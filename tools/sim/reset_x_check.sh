@@ -28,9 +28,9 @@ run_one() {
       ls tb/models/*.v
     } > "$out/$name/files.f"
   else
-    # the kit has Verilog models of its RVT cells only, and the LVT cells have the same functions.
+    # the kit has Verilog models of its RVT cells only, and the LVT and SLVT cells have the same functions.
     # tap, fill and decap cells have no pins and are left out
-    sed -e '/^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]* .*();$/d' -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' \
+    sed -e '/^ *\(TAPCELL\|FILLER\|DECAP\)[A-Za-z0-9_]* .*();$/d' -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' \
       "$source" > "$out/$name/netlist.v"
     {
       echo "$out/$name/netlist.v"
