@@ -159,17 +159,25 @@ runs/eco.png: eco/picture.py build/flow/final/ebro_xpe.def build/eco/final/ebro_
 	python3 eco/picture.py build/flow/final/ebro_xpe.def build/eco/final/ebro_xpe.def build/eco/final/changes.txt build/eco/final/eco.svg
 	convert build/eco/final/eco.svg -resize 640x -colors 64 $@
 
-# the csr run of revision 1.1 on copies with one known change: a command path one core_clk cycle deeper,
-# which the interface chapter allows, must pass, and a clear that drops the relocation refusal of its own
-# cycle must fail the search for the cycle in which a clear meets refusals
+# bench runs of revision 1.1 on copies with one known change each. A command path one core_clk cycle deeper,
+# which the interface chapter allows, must pass the csr run. Every other case must fail its run with the message
+# of the check that it was made for.
 bench_case = rm -rf build/cases/$(1) && mkdir -p build/cases && cp -r $(ECO_COPY) build/cases/$(1) && \
-	patch -s -p1 -d build/cases/$(1) < tests/cases/$(1).patch && BENCH_ROOT=build/cases/$(1) tools/sim/run_bench.sh +test=csr
-bench_case_log = build/cases/$(1)/build/bench/poppy/logs/test-csr.log
+	patch -s -p1 -d build/cases/$(1) < tests/cases/$(1).patch && BENCH_ROOT=build/cases/$(1) tools/sim/run_bench.sh $(2)
+
+# the log is named as run_bench.sh names it, "+test=random +seed=1" giving test-random_seed-1.log
+bench_space := $(subst ,, )
+bench_case_log = build/cases/$(1)/build/bench/poppy/logs/$(subst $(bench_space),_,$(subst =,-,$(subst +,,$(strip $(2))))).log
 
 .PHONY: bench-cases
 bench-cases: $(ECO_COPY)/design.json
-	$(call bench_case,csr_command_one_cycle_later)
-	@grep "a clear meets" $(call bench_case_log,csr_command_one_cycle_later)
-	! ( $(call bench_case,csr_clear_drops_relocation_refusal) )
-	grep -q "STRIPE_ERRORS 00000001, expected 0 or 2" $(call bench_case_log,csr_clear_drops_relocation_refusal)
-	@echo "bench cases: the deeper command path passes and the dropped refusal fails, as they must"
+	$(call bench_case,csr_command_one_cycle_later,+test=csr)
+	@grep "a clear meets" $(call bench_case_log,csr_command_one_cycle_later,+test=csr)
+	! ( $(call bench_case,csr_clear_drops_relocation_refusal,+test=csr) )
+	grep -q "STRIPE_ERRORS 00000001, expected 0 or 2" $(call bench_case_log,csr_clear_drops_relocation_refusal,+test=csr)
+	! ( $(call bench_case,fill_request_one_cycle,+test=stripes) )
+	grep -q "fill_req_valid fell before fill_req_ready rose" $(call bench_case_log,fill_request_one_cycle,+test=stripes)
+	! ( $(call bench_case,new_stripe_waits_for_idle_flush,+test=nand_reset) )
+	grep -q "the waiting stripe had not landed at the reset" \
+		$(call bench_case_log,new_stripe_waits_for_idle_flush,+test=nand_reset)
+	@echo "bench cases: the deeper command path passes and every faulty copy fails its check, as they must"
