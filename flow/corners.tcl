@@ -1,7 +1,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 define_corners SS FF
 foreach corner {SS FF} {
-    foreach vt {L R} {
+    foreach vt $threshold_flavours {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
             read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]
         }

@@ -80,6 +80,20 @@ foreach clock {core_clk cfg_clk nand_clk scan_clk} {
     insert_buffer -net [get_nets $clock] -buffer_cell $clock_port_cell -location $location \
         -buffer_name ${clock}_port_buffer -net_name ${clock}_port
 }
+
+# tree buffers of at least the size that the settings name, where they name one. The tree builder gives
+# lightly loaded leaves its smallest cell, which then sets the latest sinks on long leaf wires.
+if {$clock_least_cell ne ""} {
+    set least [lsearch $clock_cells $clock_least_cell]
+    set upsized 0
+    foreach inst [$block getInsts] {
+        set size [lsearch $clock_cells [[$inst getMaster] getName]]
+        if {![string match clkbuf_* [$inst getName]] || $size < 0 || $size >= $least} continue
+        $inst swapMaster [[ord::get_db] findMaster $clock_least_cell]
+        incr upsized
+    }
+    puts "cts: $upsized tree buffers upsized to $clock_least_cell"
+}
 detailed_placement
 set core_mean [clock_mean core_clk]
 puts [format "cts: core_clk mean latency %.1f ps at SS" $core_mean]
@@ -173,6 +187,20 @@ dict for {pin offset} $skew_schedule {
     incr index
 }
 
+# core_clk to the mean that the top balances to, where the settings give one. Delay cells go in between the
+# mux and the root of its tree, so every sink moves together. They can only make the tree later.
+if {$clock_mean_target_tree ne ""} {
+    set root [get_pins -of_objects [get_nets u_core_clock_mux.clk_out] -filter "direction == input"]
+    if {[llength $root] != 1} {
+        error "cts: the core_clk mux drives [llength $root] pins, not the root of its tree alone"
+    }
+    lassign [[sta::sta_to_db_pin $root] getAvgXY] found root_x root_y
+    set location [list [expr {$root_x / double($scale)}] [expr {$root_y / double($scale)}]]
+    set cells [land {clock_mean core_clk} $clock_mean_target_tree [get_full_name $root] $location core_delay]
+    puts [format "cts: core_clk mean latency %.1f ps with %d delay cells, target %.1f" [clock_mean core_clk] $cells \
+        $clock_mean_target_tree]
+}
+
 # the new loads move the mean a little, so every pin is landed twice. Delay cells come within a step of the
 # plan, and the sizes of the leaf driver and the delay cells then take it the rest of the way.
 foreach pass {1 2} {
@@ -207,7 +235,7 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -skip_pin_swap
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -19,8 +19,18 @@ proc latency {pin} {
 # mostly delay cells, comes out late against core_clk once routed. Both are tuned here, each pin to within a
 # third of the tolerance, by sizes of its leaf driver and delay cells in either direction.
 unset_dont_touch [get_cells {sram_leaf_* sram_delay_* cfg_delay_*}]
+set changed {}
+if {$clock_mean_target ne ""} {
+    set root [get_cells -of_objects [get_pins -of_objects [get_nets u_core_clock_mux.clk_out] -filter "direction == input"]]
+    set cells [lsort -unique [concat [get_full_name $root] [lmap inst [get_cells -quiet core_delay_*] { get_full_name $inst }]]]
+    unset_dont_touch [get_cells $cells]
+    set changed [tune {mean_clock_arrival core_clk SS} $clock_mean_target $cells {}]
+    puts [format "eco: core_clk mean %.1f ps against a target of %.1f, %d cells resized" [mean_clock_arrival core_clk SS] \
+        $clock_mean_target [llength $changed]]
+    set_dont_touch [get_cells $cells]
+}
 set core_mean [mean_clock_arrival core_clk SS]
-set changed [tune {mean_clock_arrival cfg_clk SS} $core_mean [lmap inst [get_cells cfg_delay_*] { get_full_name $inst }] {}]
+lappend changed {*}[tune {mean_clock_arrival cfg_clk SS} $core_mean [lmap inst [get_cells cfg_delay_*] { get_full_name $inst }] {}]
 puts [format "eco: cfg_clk mean %.1f ps against core_clk %.1f ps, %d cells resized" [mean_clock_arrival cfg_clk SS] $core_mean [llength $changed]]
 set index 0
 dict for {pin offset} $skew_schedule {

@@ -1,15 +1,16 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt $threshold_flavours {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_verilog build/flow/synth/ebro_xpe.v
 link_design ebro_xpe
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $setup_only_cells]
 
 set db [ord::get_db]
 set block [ord::get_db_block]

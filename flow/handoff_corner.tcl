@@ -1,8 +1,9 @@
+source flow/settings.tcl
 set corner $::env(HANDOFF_CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # this corner's libraries alone, so that every arc of the view comes from it
-foreach vt {L R} {
+foreach vt $threshold_flavours {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
         foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
             read_liberty $file

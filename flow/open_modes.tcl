@@ -1,7 +1,7 @@
 source flow/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach corner {SS FF} {
-    foreach vt {L R} {
+    foreach vt $threshold_flavours {
         foreach group {AO INVBUF OA SEQ SIMPLE} {
             foreach file [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*] {
                 read_liberty $file
@@ -18,7 +18,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 read_db $stage_input
 source $platform/setRC.tcl
 set_routing_layers -signal $lowest_signal_layer-$highest_signal_layer -clock $clock_lowest_layer-$highest_signal_layer
-set_dont_use $dont_use_cells
+set_dont_use [concat $dont_use_cells $setup_only_cells]
 
 # both modes at both corners, so that repairs also see the scan paths in shift
 set ::clock_tree_built 1

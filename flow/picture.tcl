@@ -2,8 +2,9 @@ source flow/settings.tcl
 set def [expr {[info exists ::env(PICTURE_DEF)] ? $::env(PICTURE_DEF) : "build/flow/place/ebro_xpe.def"}]
 set picture [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "runs/place.png"}]
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt {L R SL} {
+    read_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
 read_lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef
 read_def $def

@@ -12,7 +12,7 @@ report_worst_slack -min -digits 1
 
 # repair on global routes, with room in the slew limits for the extracted wires
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-repair_timing -setup -skip_pin_swap
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -25,6 +25,14 @@ set clock_port_cell BUFx8_ASAP7_75t_L
 set clock_cluster_size 40
 set clock_cluster_diameter 50
 set clock_tree_skew 40
+set clock_least_cell {}
+
+# unscheduled core_clk register mean at SS that the top balances to, in ps, on extracted wires after routing
+# and on placement estimates after the tree, and how far the tree may land from it; none for the
+# configuration that set it
+set clock_mean_target {}
+set clock_mean_target_tree {}
+set clock_mean_window 10
 
 # skew schedule
 set leaf_cell BUFx6f_ASAP7_75t_L
@@ -45,3 +53,22 @@ set layer_adjustment 0.25
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# threshold voltages
+# the flavours whose cells the layout reads. Cells named in setup_only_cells are barred from every step but
+# setup repair, which may use them on failing paths, except the cells of setup_never_cells.
+set threshold_flavours {L R}
+set setup_only_cells {}
+set setup_never_cells {}
+
+# setup repair, with the cells that only it may use
+proc repair_setup {} {
+    if {[llength $::setup_only_cells]} {
+        unset_dont_use $::setup_only_cells
+        set_dont_use [concat $::dont_use_cells $::setup_never_cells]
+    }
+    repair_timing -setup -skip_pin_swap
+    if {[llength $::setup_only_cells]} {
+        set_dont_use $::setup_only_cells
+    }
+}

@@ -3,8 +3,9 @@ source flow/libraries.tcl
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/cts/ebro_xpe.def"}]
 set plan [expr {[info exists ::env(CHECK_PLAN)] ? $::env(CHECK_PLAN) : "flow/skew_schedule.tcl"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $def
@@ -86,6 +87,17 @@ set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 judge skew [expr {$latest - $earliest <= $skew_limit}] \
     [format "%d unscheduled sinks from %.1f to %.1f ps, skew %.1f ps (limit %d ps), register mean %.1f ps" \
         [llength $plain] $earliest $latest [expr {$latest - $earliest}] $skew_limit $mean]
+
+# the register mean against the one that the top balances to, where the configuration gives one. Placement
+# estimates price clock wires higher than extraction, so the tree is held to the mean of the same step.
+if {![info exists ::env(CHECK_EXTRACT)]} {
+    set clock_mean_target $clock_mean_target_tree
+}
+if {$clock_mean_target ne ""} {
+    judge mean [expr {abs($mean - $clock_mean_target) <= $clock_mean_window}] \
+        [format "core_clk register mean %.1f ps, target %.1f ps, off by %+.1f ps (limit %.0f ps)" \
+            $mean $clock_mean_target [expr {$mean - $clock_mean_target}] $clock_mean_window]
+}
 
 # each scheduled pin against its plan
 dict for {name planned} $scheduled {

@@ -2,8 +2,9 @@ source flow/settings.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "build/flow/cts/ebro_xpe.def"}]
 read_lef $platform/lef/asap7_tech_1x_201209.lef
-read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $def

@@ -16,6 +16,7 @@ lefdef.lef_files = [os.path.join(platform, "lef", name) for name in (
     "asap7_tech_1x_201209.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_R_1x_220121a.lef",
+    "asap7sc7p5t_28_SL_1x_220121a.lef",
     "fakeram_256x128.lef",
     "fakeregfile_64x64.lef",
 )]
@@ -32,7 +33,7 @@ for lef in lefdef.lef_files:
 # pins and outline, as black boxes.
 cell_names = {layout.cell(index).name for index in top.each_child_cell()} & masters
 replaced = set()
-for flavour in ("L", "R"):
+for flavour in ("L", "R", "SL"):
     library = db.Layout()
     library.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{flavour}_220121a.gds"))
     for name in sorted(cell_names - replaced):

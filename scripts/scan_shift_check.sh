@@ -16,6 +16,7 @@ if [[ $input == *.def ]]; then
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeregfile_64x64.lef
 read_def $input
@@ -40,7 +41,7 @@ python3 scripts/scan_chains.py "$out/netlist.v" "$out/chains.txt" "$out/chains.s
 
 # cell models from the slow-corner Liberty, clock gates from the testbench's model
 libraries=()
-for vt in L R; do
+for vt in L R SL; do
   for group in AO INVBUF OA SEQ SIMPLE; do
     libraries+=(-p "read_liberty -ignore_miss_func $(ls "$platform"/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*)")
   done
