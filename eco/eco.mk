@@ -181,3 +181,8 @@ bench-cases: $(ECO_COPY)/design.json
 	grep -q "the waiting stripe had not landed at the reset" \
 		$(call bench_case_log,new_stripe_waits_for_idle_flush,+test=nand_reset)
 	@echo "bench cases: the deeper command path passes and every faulty copy fails its check, as they must"
+
+# the rebuilt ECO against release 1.1
+.PHONY: eco-check-release-def
+eco-check-release-def: build/eco/final/ebro_xpe.def
+	grep -v '^#' runs/release-1.1-defs.md5 | md5sum -c -

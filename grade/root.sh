@@ -15,7 +15,7 @@ ln -sfn "$here/flow/settings.tcl" "$root/flow/base_settings.tcl"
 for file in grade/flow/*.tcl; do
     ln -sfn "$here/$file" "$root/flow/$(basename "$file")"
 done
-for folder in constraints scripts tools; do
+for folder in constraints scripts tools tb; do
     ln -sfn "$here/$folder" "$root/$folder"
 done
 cmp -s "$netlist" "$root/build/flow/synth/ebro_xpe.v" || cp "$netlist" "$root/build/flow/synth/ebro_xpe.v"

@@ -1,7 +1,25 @@
 include = "signoff/ebro_xpe_1100.limits.toml"
 name = "ebro_xpe_1100"
 design = "build/grade/design.json"
+# the exception audit traces each of about 1,500 ports one by one on the extracted design, as for 1.0
+patience = 20
 related_clocks = [["cfg_clk", "core_clk"]]
+
+[files]
+synth = "build/grade/root/build/flow/synth/ebro_xpe.v"
+def = "build/grade/root/build/flow/final/ebro_xpe.def"
+gds = "build/grade/root/build/flow/final/ebro_xpe.gds"
+
+# the constraints of 1.0 with the grade's periods and setup uncertainties, in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { core_period = "909", core_setup_uncertainty = "27.3", cfg_period = "1818", cfg_setup_uncertainty = "54.6", nand_period = "2500", nand_setup_uncertainty = "75" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { scan_period = "10000", scan_setup_uncertainty = "300" }
 
 [[macro]]
 name = "fakeram_256x128"
@@ -16,6 +34,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# ports that switch get the buffer manager's and scheduler's typical driver and load
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# scan ports in shift, 20% of the scan clock period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
 
 [[crossing]]
 scheme = "synchroniser"
