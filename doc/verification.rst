@@ -769,6 +769,28 @@ clear that keeps only the host port's refusal of its cycle
 (``tests/cases/csr_clear_drops_relocation_refusal.patch``) fails the search (``STRIPE_ERRORS 00000001,
 expected 0 or 2``).
 
+The same target runs two more faulty copies of revision 1.1, each of which must fail its run with the
+message of the check that it was made for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Fault
+     - Run and message
+   * - ``tests/cases/fill_request_one_cycle.patch``
+     - the flush unit raises ``fill_req_valid`` for one cycle instead of holding it until ``fill_req_ready``
+     - ``stripes``: ``fill_req_valid fell before fill_req_ready rose``
+   * - ``tests/cases/new_stripe_waits_for_idle_flush.patch``
+     - the slot table gives a free slot to a new stripe only while the flush unit is idle
+     - ``nand_reset``: ``the waiting stripe had not landed at the reset``
+
+The ``nand_reset`` check that the next host stripe is still waiting for the slot at the first restart has
+no such copy. That stripe still has about 2,040 beats to offer when egress reaches beat 400, about 1,010
+core cycles after ``PARITY_READY``, and a port takes at most one beat a cycle, so no single design fault can
+empty the queue in time. A copy that frees the slot as soon as egress starts still left 1,055 beats waiting
+and failed on the egress page compare instead.
+
 The sign-off's mutant check drew no mutant in the saturation logic. Five faulty copies made by hand were run
 on the ``csr`` run. Four fail it: plain wrapping, a compare above 0x10000, saturation at 0xFFFE and a clear
 that keeps 0xFFFF. The fifth, a clear that drops both refusals of its own cycle, passes since the search was
@@ -814,6 +836,8 @@ Not covered
   unit under the assumptions given under Mutants, not on the whole design.
 - The equivalence proofs hold ``scan_en`` at 0. Scan mode is covered only by
   the scan shift check.
+- The ``nand_reset`` check that the next host stripe is still waiting at
+  the first restart has never been seen to fail (see Revision 1.1).
 - In revision 1.1 the saturation logic had no mutant of its own, and a
   clear that drops both refusals of its own cycle passes the bench, because
   it looks at the ports like a legal clear one cycle later (see Revision
