@@ -150,9 +150,9 @@ proc land {measure target load location prefix} {
     return $count
 }
 
-# each early pin gets its own leaf driver beside it, hung on the tree net that passes nearest among those
-# whose driver is at least tap_lead ahead of the plan. A branch from a net that already runs close by adds
-# little load to the tree. Delay cells ahead of the leaf driver bring the pin to its plan. The SRAM clock
+# each early pin gets its own leaf driver beside it, or at its tap where the settings ask, hung on the tree
+# net that passes nearest among those whose driver is at least tap_lead ahead of the plan. A branch from a
+# net that already runs close by adds little load to the tree. Delay cells ahead of the leaf driver bring the pin to its plan. The SRAM clock
 # pin loads 25 fF, which a delay cell cannot drive at a steady delay.
 set index 0
 set scheduled_cells {}
@@ -170,6 +170,7 @@ dict for {pin offset} $skew_schedule {
             if {$best eq "" || $distance < $best_distance} {
                 set best $tap
                 set best_distance $distance
+                set best_place $place
             }
         }
     }
@@ -179,6 +180,9 @@ dict for {pin offset} $skew_schedule {
     set net [lindex $best 0]
     [$block findITerm $pin] connect $net
     set location [list [expr {$pin_x / double($scale)}] [expr {$pin_y / double($scale)}]]
+    if {$sram_tap_at_tree} {
+        set location [lmap value $best_place { expr {$value / double($scale)} }]
+    }
     set driver [insert_buffer -load_pins [get_pins $pin] -buffer_cell $leaf_cell -location $location \
         -buffer_name sram_leaf_$index -net_name sram_leaf_net_$index]
     lappend scheduled_cells [get_full_name $driver]

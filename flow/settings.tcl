@@ -38,6 +38,7 @@ set clock_mean_window 10
 set leaf_cell BUFx6f_ASAP7_75t_L
 set delay_cells {HB4xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set tap_lead 30
+set sram_tap_at_tree 0
 set schedule_tolerance 15
 
 # repair
@@ -61,13 +62,20 @@ set threshold_flavours {L R}
 set setup_only_cells {}
 set setup_never_cells {}
 
-# setup repair, with the cells that only it may use
+# setup repair, with the cells that only it may use and the slack in ps that it aims for, where the
+# settings give one
+set setup_margin {}
+
 proc repair_setup {} {
     if {[llength $::setup_only_cells]} {
         unset_dont_use $::setup_only_cells
         set_dont_use [concat $::dont_use_cells $::setup_never_cells]
     }
-    repair_timing -setup -skip_pin_swap
+    set margin {}
+    if {$::setup_margin ne ""} {
+        set margin [list -setup_margin $::setup_margin]
+    }
+    repair_timing -setup -skip_pin_swap {*}$margin
     if {[llength $::setup_only_cells]} {
         set_dont_use $::setup_only_cells
     }

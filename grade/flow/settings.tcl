@@ -20,6 +20,11 @@ set clock_mean_target 308.4
 set clock_mean_target_tree 325.2
 set clock_least_cell BUFx12_ASAP7_75t_L
 
+# skew schedule
+# each SRAM's leaf driver stands where it taps the tree, so that its wire to the SRAM loads the leaf and not
+# the tree net, which slowed every register on that net by up to 19 ps
+set sram_tap_at_tree 1
+
 # repair
 # SLVT cells for setup repair after placement, on the combinational cells of failing paths only: never on a
 # register or clock gate, whose scan hop and clock pin they would speed, nor on hold or delay cells. The clock
@@ -28,6 +33,10 @@ set threshold_flavours {L R SL}
 set setup_only_cells {*_ASAP7_75t_SL}
 set setup_never_cells {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
     HB*_ASAP7_75t_SL TIE*_ASAP7_75t_SL}
+
+# setup repair aims 20 ps past zero, since detailed routing took up to 18 ps from an output path that met
+# on global routes
+set setup_margin 20
 
 # fill, with that of the SLVT cells' own implant
 lappend fill_cells FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
