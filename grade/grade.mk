@@ -91,3 +91,8 @@ grade-equivalence: grade-global
 
 grade-early: grade-place build/grade/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) --early $(GRADE_ROOT)/build/flow/place/ebro_xpe.def --out build/signoff/grade_early
+
+# layout picture of the grade's routed design
+runs/grade_route.png: $(GRADE_ROOT)/build/flow/final/ebro_xpe.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LAYERS=routed QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
+		> build/grade/picture.log 2>&1
