@@ -28,8 +28,12 @@ build/handoff/ebro_xpe.odb build/handoff/ebro_xpe.def build/handoff/ebro_xpe.gds
 build/handoff/ebro_xpe.v: build/handoff/work/netlist.md5
 	cp build/flow/final/ebro_xpe.v $@
 
+# a configuration whose clocks are not the constraints' defaults gives them as NAME=VALUE, and they head its
+# copies
+HANDOFF_SDC_VARS ?=
+
 build/handoff/func.sdc build/handoff/shift.sdc: build/handoff/%.sdc: build/handoff/work/sdc.md5
-	cp constraints/$*.sdc $@
+	{ $(foreach var,$(HANDOFF_SDC_VARS),echo "set ::$(subst =, ,$(var))";) cat constraints/$*.sdc; } > $@
 
 # abstract
 HANDOFF_INPUTS_lef = flow/handoff.tcl build/flow/final/ebro_xpe.odb

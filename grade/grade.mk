@@ -42,7 +42,8 @@ grade-gds: grade-root
 	$(GRADE_MAKE) gds
 
 grade-handoff: grade-gds
-	$(GRADE_MAKE) -f $(CURDIR)/flow/handoff.mk handoff
+	$(GRADE_MAKE) -f $(CURDIR)/flow/handoff.mk handoff \
+		HANDOFF_SDC_VARS="core_period=909 core_setup_uncertainty=27.3 cfg_period=1818 cfg_setup_uncertainty=54.6"
 
 # the project's own checks on the grade's layout
 .PHONY: grade-checks grade-check-floorplan grade-check-clocks grade-check-cells grade-scan-check grade-reset-check \
