@@ -13,8 +13,9 @@ include grade/grade.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 
-# what CI runs on every landing. The layouts of 1.0 and of the grade run side by side, at seven threads each.
-ci: bench eco-bench grade-bench-ci bench-cases proofs proofs-bad ci-layouts
+# what CI runs on every landing. The unit proofs also run on the units of 1.1, which the grade shares, and the
+# layouts of 1.0 and of the grade run side by side, at seven threads each.
+ci: bench eco-bench grade-bench-ci bench-cases proofs proofs-bad eco-proofs ci-layouts
 
 .PHONY: ci-layouts
 ci-layouts: build/eco/synth/ebro_xpe.v
