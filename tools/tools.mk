@@ -27,7 +27,7 @@ synth: build/flow/synth/ebro_xpe.v
 # netlist of the layout given as EQUIV_NETLIST
 EQUIV_NETLIST ?= build/flow/global/ebro_xpe.v
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-LIBERTY_SLOW := $(foreach vt,L R,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
+LIBERTY_SLOW := $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*))) \
 	$(LIBERTY_DIR)/fakeram_256x128.lib $(LIBERTY_DIR)/fakeregfile_64x64.lib
 EQUIV_DIR = $(realpath build)/flow/eqcheck
 EQUIV_THREADS ?= $(TOOL_THREADS)
