@@ -170,8 +170,9 @@ The plan of the 1.1 GHz grade, revision 1.1 laid out again for a 0.909 ns
 core clock in the same outline, was reviewed in the same way. Its findings
 continue the numbering of the first review, so they are cited as grade
 findings 14 to 18, apart from the cases of the second reading above.
-Findings 17 and 18 are answered now. The fixes of 14 to 16 belong to the
-grade's layout, and the checks that cover them have not been run yet.
+Findings 17 and 18 were answered with the grade's bench. The fixes of 14
+to 16 belong to the grade's layout, and their checks were run on the layout
+of commit ``4168e09`` (``runs/grade_layout.rst``, run 9).
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +194,12 @@ grade's layout, and the checks that cover them have not been run yet.
      - The unscheduled ``core_clk`` mean at SS lands within 10 ps of
        308.4 ps, held by the clock check after the tree and after routing,
        and the integration notes state it.
-     - clock check after the tree and after routing on the grade's layout
-       (not run yet)
+     - clock check after the tree and after routing on the grade's layout:
+       321.5 ps after the tree against 1.0's 325.2 ps at the same step on
+       placement estimates, and 307.9 ps after routing against 308.4 ps.
+       The tree builder alone landed between 321 and 339 ps on the grade's
+       placements, so delay cells behind the mux land the tree and the
+       trim sizes them again on extracted wires.
    * - 15
      - A netlist synthesized for the shorter period grows by about 8%, which
        takes the starting utilization of the fixed outline from 53.98% to
@@ -205,7 +210,9 @@ grade's layout, and the checks that cover them have not been run yet.
        footprint and from sizing after placement, and SLVT is not offered
        to synthesis. An RTL change that moves the starting utilization goes
        back to review.
-     - floorplan check on the grade's placement (not run yet)
+     - floorplan check on the grade's placement, in CI: 53.98%. The
+       netlist is revision 1.1's as synthesized for 1.0, and the grade
+       ends with 8.84% SLVT cells, all put in by setup repair.
    * - 16
      - The late reach and the hold cost of a skew offset were misstated.
        With a mean of 308.4 ps and an insertion limit of 350 ps, a late
@@ -217,8 +224,10 @@ grade's layout, and the checks that cover them have not been run yet.
      - Late reach is 350 ps less the landed mean, and an FF offset is taken
        as two thirds of its SS value. The scan hop into a late register
        gets a hold buffer or is stitched from a register on the same leaf.
-     - clock check, hold at FF in sign-off and the hold-buffer share on the
-       grade's layout (not run yet)
+     - the grade schedules no register late, only the eight SRAM clock
+       pins early, so no scan hop loses hold to an offset. Clock check
+       (every SRAM offset within 15 ps of plan), hold at FF in sign-off and
+       the hold-buffer share (5.61%) on the grade's layout.
    * - 17
      - The stripe change was counted in core cycles (5,156 at 1.0 GHz), but
        it is two pages through egress at 400 MHz, about 5,670 core cycles

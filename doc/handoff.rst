@@ -374,3 +374,23 @@ the same checkout.
        ``ebro_xpe.odb``
      - written again from the ECO's database, with 43 cells added, 33 removed and 146 nets whose wires
        changed
+
+1.1 GHz grade
+-------------
+
+``make grade-handoff`` writes the grade's views by the same rules into ``build/grade/root/build/handoff/``,
+from the grade's final database. Every file has the name of 1.0's. The timing views and the schedule view
+are written at the grade's clocks, and the two constraint files begin with the grade's periods and setup
+uncertainties, set as the variables that the constraints read:
+
+.. code-block:: tcl
+
+   set ::core_period 909
+   set ::core_setup_uncertainty 27.3
+   set ::cfg_period 1818
+   set ::cfg_setup_uncertainty 54.6
+
+The abstract is compared with 1.1's by ``make grade-abstract`` (``grade/compare_lef.py``): the outline and
+every pin's name, direction, layer and shapes must be equal. ``make grade-abstract-bad`` shows the
+comparison refusing a copy of the grade's abstract with ``cfg_rst_n`` moved by one track. The scan view
+differs from 1.0's, since the grade's chains are stitched on its own placement.

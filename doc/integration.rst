@@ -240,3 +240,43 @@ the CSR logic near the west edge, and every net that they touch lies inside the 
 
 Firmware that must work with both revisions reads ``ID`` first. In 1.0 a ``STRIPE_ERRORS`` value says how
 many refusals happened modulo 65,536, and in 1.1 a value of 0xFFFF means that 65,535 or more happened.
+
+1.1 GHz grade
+-------------
+
+The 1.1 GHz grade is revision 1.1 laid out again for a ``core_clk`` of 0.909 ns. It has the outline, pins,
+pin order, pin positions and macros of 1.0 and 1.1, and its abstract equals 1.1's in every pin's name,
+direction, layer and position (``make grade-abstract``), so it drops into the same slot. Its function, its
+registers and its behaviour at the ports are those of revision 1.1. Everything inside the outline is new:
+placement, clock trees, scan chains and routing. The grade's views are made by ``make grade-handoff`` and
+have the names of 1.0's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - What the top must provide
+   * - ``core_clk``
+     - 1.1 GHz (0.909 ns)
+     - the reference
+   * - ``cfg_clk``
+     - 550 MHz (1.818 ns)
+     - divided 2:1 from the source of ``core_clk`` as before, within 20 ps of phase error at the pins
+   * - ``nand_clk``, ``scan_clk``
+     - 400 MHz and 100 MHz
+     - as for 1.0
+
+The constraints in the grade's views begin with the grade's periods and setup uncertainties (27.3 ps on
+``core_clk``, 54.6 ps on ``cfg_clk``, 74.6 ps between the two). Port budgets are the same in picoseconds as
+for 1.0, so the block's own share of each port path is 91 ps shorter. The insertion delay from the
+``core_clk`` pin to the mean of its registers is 307.9 ps at SS on the routed grade, against 308.4 ps for
+1.0 and 1.1, so a top balanced to 1.0 needs no new balance. The latest ``core_clk`` sink is at 325.6 ps.
+The eight SRAM clock pins are again scheduled 60 ps early.
+
+The read-return pass-through still leaves exactly two ``core_clk`` cycles after a value enters, now
+1.818 ns. The stripe change depends on ``nand_clk``, so it takes about 2,063 ``nand_clk`` cycles as before,
+5,674 ``core_clk`` cycles at the grade's period on the bench's workload.
+
+The grade uses SLVT cells on 8.84% of its standard cells, all on paths that setup repair found short. Power
+at TT and the IR drop on the grade are given in the README's table with the sign-off run that measured them.
