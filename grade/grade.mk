@@ -97,3 +97,11 @@ grade-early: grade-place build/grade/design.json
 runs/grade_route.png: $(GRADE_ROOT)/build/flow/final/ebro_xpe.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LAYERS=routed QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 		> build/grade/picture.log 2>&1
+
+# leakage at TT of 1.0 and of the grade, beside each other
+.PHONY: grade-leakage
+grade-leakage: build/flow/final/ebro_xpe.def
+	@mkdir -p build/grade/verify
+	for def in build/flow/final/ebro_xpe.def $(GRADE_ROOT)/build/flow/final/ebro_xpe.def; do \
+		echo "$$def"; LEAKAGE_DEF=$$def openroad -no_init -exit scripts/leakage.tcl 2>&1 | grep -E "^(Group|Sequential|Combinational|Macro)"; \
+	done | tee build/grade/verify/leakage.txt
