@@ -1,6 +1,23 @@
 Release notes
 =============
 
+Release 1.2 (not made)
+----------------------
+
+Release 1.2 is to be the 1.1 GHz speed grade of revision 1.1 (configuration ``ebro_xpe_1100``): the
+function, registers, ports, pin positions, outline and macros of 1.1, laid out again for a ``core_clk`` of
+0.909 ns, with ``cfg_clk`` at 1.818 ns and ``nand_clk`` and ``scan_clk`` unchanged. It drops into the slot
+of 1.0 and 1.1, since its abstract equals 1.1's pin for pin, and its ``core_clk`` mean at SS (307.9 ps)
+lies within 10 ps of the 308.4 ps that the top balances to. The layout uses SLVT cells on 8.84% of the
+standard cells, all put in by setup repair on failing paths, and comes from revision 1.1's netlist as
+synthesized for 1.0 (``runs/grade_layout.rst``).
+
+Status: not made. The grade's layout is closed in the flow at commit ``4168e09`` and every own check
+passes on it. Its record run passed every sign-off check that it finished, but the constraint audit had
+not finished when the work had to land, so the sdc, constrained, exceptions and clocks checks and the
+record of figures are open (``runs/grade_signoff.rst``). The release needs a whole record run and then a
+release run from a clean checkout, each about four hours.
+
 Release 1.1
 -----------
 

@@ -217,6 +217,33 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - not routed
      - unchanged
      - unchanged
+   * - `1.1 GHz grade, first run with 1.0's flow <grade_first_run.rst>`_
+     - clock tree
+     - -12.7
+     - -381.3
+     - not recorded
+     - not recorded
+     - not routed
+     - 19,720
+     - 44,062 at placement
+   * - `1.1 GHz grade, nine layout runs to closure <grade_layout.rst>`_
+     - routed (run 9)
+     - +40.2 (flow)
+     - 0.0
+     - +10.4 (flow)
+     - 204 congested gcells at global routing (1.0: 299)
+     - 0 router violations
+     - 19,508
+     - 48,971
+   * - `1.1 GHz grade, record run <grade_signoff.rst>`_
+     - sign-off
+     - +45.2
+     - 0.0
+     - +10.1
+     - as run 9
+     - 0 beside a stock block's markers
+     - 19,508
+     - 48,971
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.
@@ -226,3 +253,6 @@ placed standard cells without the taps and fill, or the synthesized cells before
 
 .. image:: route.png
    :alt: routed block with the signal wires on M2 to M7 over the bank row
+
+.. image:: grade_route.png
+   :alt: routed 1.1 GHz grade in the same outline, with the signal wires on M2 to M7 over the bank row

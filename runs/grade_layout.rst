@@ -9,33 +9,92 @@ functional mode unless a corner is named. Sign-off figures are in the record of 
 Runs
 ----
 
-=== ============================================ ========== ========== ========== ========= ========= ========
-Run Change                                       Tree: WNS  Tree: mean Routed     Routed    Final     Final
-                                                 (ps)       and latest mean       latest    setup     hold
-                                                            (ps)       (ps)       (ps)      (ps)      (ps)
-=== ============================================ ========== ========== ========== ========= ========= ========
-1   1.0's flow at the grade's clocks             -12.7      336.0,     not routed
-                                                            349.5
-2   SLVT for setup repair                        met        336.0,     313.3      328.8     fill failed
-                                                            349.5
-3   scan_en tree by 16 um tiles, leaf clusters   met        347.8      325.1      n/a       met       +0.9
-    of 30 within 35 um, SLVT fill
-4   leaf clusters as 1.0, scan_en tiles of 8 um  met        340.7,     320.1      n/a       met       -1.4
-                                                            358.8
-5   core_clk mux amid its registers, a root      met        352.7      336.7      n/a       -0.0      +8.6
-    buffer with delay cells, stronger scan_en
-    leaves
-6   mux back at the west edge, landing by delay  met        325.1,     308.0      n/a       +13.6     +9.2
-    only, tuned again after routing                         350.4
-7   tree buffers of BUFx12 or more               met        323.5,     309.0      336.1     +10.9     +6.2
-                                                            352.3
-8   SRAM leaf drivers at their taps              met        321.4,     307.9      n/a       -17.9     +10.0
-                                                            342.8
-9   setup repair aims 20 ps past zero            met        321.5,     307.9      325.6     +40.2     +10.4
-                                                            342.6
-=== ============================================ ========== ========== ========== ========= ========= ========
+.. list-table::
+   :header-rows: 1
 
-The routed mean must lie within 10 ps of 308.4 ps, the mean that the top balances to, and the mean after
+   * - Run
+     - Change
+     - Tree: WNS (ps)
+     - Tree: mean and latest (ps)
+     - Routed mean (ps)
+     - Routed latest (ps)
+     - Final setup (ps)
+     - Final hold (ps)
+   * - 1
+     - 1.0's flow at the grade's clocks
+     - -12.7
+     - 336.2
+     - not routed
+     - not measured
+     - not measured
+     - not measured
+   * - 2
+     - SLVT for setup repair
+     - met
+     - 336.0, 349.5
+     - 313.3
+     - 328.8
+     - fill failed
+     - not measured
+   * - 3
+     - scan_en tree by 16 um tiles, leaf clusters of 30 within 35 um, SLVT fill
+     - met
+     - 347.8
+     - 325.1
+     - not measured
+     - met
+     - +0.9
+   * - 4
+     - leaf clusters as 1.0, scan_en tiles of 8 um
+     - met
+     - 340.7, 358.8
+     - 320.1
+     - not measured
+     - met
+     - -1.4
+   * - 5
+     - core_clk mux amid its registers, a root buffer with delay cells, stronger scan_en leaves
+     - met
+     - 352.7
+     - 336.7
+     - not measured
+     - -0.0
+     - +8.6
+   * - 6
+     - mux back at the west edge, landing by delay only, tuned again after routing
+     - met
+     - 325.1, 350.4
+     - 308.0
+     - not measured
+     - +13.6
+     - +9.2
+   * - 7
+     - tree buffers of BUFx12 or more
+     - met
+     - 323.5, 352.3
+     - 309.0
+     - 336.1
+     - +10.9
+     - +6.2
+   * - 8
+     - SRAM leaf drivers at their taps
+     - met
+     - 321.4, 342.8
+     - 307.9
+     - not measured
+     - -17.9
+     - +10.0
+   * - 9
+     - setup repair aims 20 ps past zero
+     - met
+     - 321.5, 342.6
+     - 307.9
+     - 325.6
+     - +40.2
+     - +10.4
+
+Means after the tree come from the clock check, or from the tree stage's own log where the check was
+not run (a mean alone). The routed mean must lie within 10 ps of 308.4 ps, the mean that the top balances to, and the mean after
 the tree within 10 ps of 325.2 ps, 1.0's mean at the same step on placement estimates. No sink may be later
 than 350 ps at either step.
 
