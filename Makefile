@@ -71,7 +71,7 @@ grade-signoff: gds eco-gds grade-handoff
 	@mkdir -p build/signoff
 	@echo "grade-signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \
-	$(MAKE) -k grade-checks check-release-defs eco-check-release-def || status=1; \
+	$(MAKE) -k grade-checks check-release-defs eco-check-release-def grade-check-defs || status=1; \
 	echo "grade-signoff: own checks ended at $$(date -u +%T)"; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(GRADE_SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS) --out build/signoff/grade > build/signoff/grade.log 2>&1 \
 		|| status=1; \

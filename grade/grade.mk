@@ -105,3 +105,8 @@ grade-leakage: build/flow/final/ebro_xpe.def
 	for def in build/flow/final/ebro_xpe.def $(GRADE_ROOT)/build/flow/final/ebro_xpe.def; do \
 		echo "$$def"; LEAKAGE_DEF=$$def openroad -no_init -exit scripts/leakage.tcl 2>&1 | grep -E "^(Group|Sequential|Combinational|Macro)"; \
 	done | tee build/grade/verify/leakage.txt
+
+# the rebuilt grade against the layout of its record run
+.PHONY: grade-check-defs
+grade-check-defs: grade-final
+	grep -v '^#' runs/grade-defs.md5 | md5sum -c -

@@ -83,3 +83,8 @@ flow of commit ``4168e09``. The ECO's plan made with the new Liberty list equals
 
 CI, ``.ci/run`` from a clean clone of commit ``bb8fe4a`` with an empty HOME, passed in 22 min 53 s while
 the record run and the own checks shared the machine.
+
+A clean clone of commit ``41ca305``, laid out from an empty build folder with ``make grade-final`` at eight
+threads, gave every stage's DEF of the grade equal to those of the layout that the record run judged.
+``runs/grade-defs.md5`` holds them, and ``make grade-check-defs`` (part of ``make grade-signoff``) compares a
+rebuilt grade with them, so a release run can show that it judges the same layout.
