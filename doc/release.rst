@@ -12,11 +12,11 @@ lies within 10 ps of the 308.4 ps that the top balances to. The layout uses SLVT
 standard cells, all put in by setup repair on failing paths, and comes from revision 1.1's netlist as
 synthesized for 1.0 (``runs/grade_layout.rst``).
 
-Status: not made. The grade's layout is closed in the flow at commit ``4168e09`` and every own check
-passes on it. Its record run passed every sign-off check that it finished, but the constraint audit had
-not finished when the work had to land, so the sdc, constrained, exceptions and clocks checks and the
-record of figures are open (``runs/grade_signoff.rst``). The release needs a whole record run and then a
-release run from a clean checkout, each about four hours.
+Status: not made. The grade's layout is closed in the flow at commit ``4168e09``, and every own check
+passes on it. Its record run ended in ``SIGNOFF PASS`` (28 checks passed) and wrote the grade's figures to
+``runs/signoff.csv`` (``runs/grade_signoff.rst``). The release run, the grade's whole sign-off with the
+release bars from a clean checkout beside 1.0 and 1.1 rebuilt against their released DEFs (``make
+grade-signoff GRADE_SIGNOFF_FLAGS=--release``), is still to be run.
 
 Release 1.1
 -----------

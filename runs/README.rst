@@ -235,7 +235,7 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0 router violations
      - 19,508
      - 48,971
-   * - `1.1 GHz grade, record run <grade_signoff.rst>`_
+   * - `1.1 GHz grade, record run, SIGNOFF PASS <grade_signoff.rst>`_
      - sign-off
      - +45.2
      - 0.0

@@ -7,11 +7,18 @@ The record run of the grade ran the sign-off command on the layout of commit ``4
 grade-checks check-release-defs eco-check-release-def``), and so did CI from a clean clone of commit
 ``bb8fe4a``.
 
-The run did not finish before the work had to land. Every check that it finished passed. The
-constraint audit, one thread for each mode, was still running after 3 h 45 min (1.0's took 3 h 11 min
-for each mode in the release run of 1.1), so the sdc, constrained, exceptions and clocks checks, the
-goals and the record of figures did not run to their end, no verdict line was printed, and
-``runs/signoff.csv`` gained no row for the grade.
+The run ended at 05:55 UTC, after 3 h 9 min, in
+
+.. code-block:: text
+
+   SIGNOFF PASS ebro_xpe_1100: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: bench_page_cycles=1024 bench_stripe_change_cycles=5674 synth_cells=37816 die_area_um2=34784
+     core_area_um2=33966 cell_area_um2=7655.2 wire_length_um=6.252e+05 power_mw=76.227 period_ns=0.909
+     setup_slack_ns=0.045191 hold_slack_ns=0.010075 timed_endpoints=47844 exceptions=16
+     excepted_endpoints=112 max_delays_ns=3.909 die_aspect=1.5
+
+and wrote those 16 figures to ``runs/signoff.csv`` (the record check is not applicable on a recording run).
+Most of the time went to the constraint audit, one thread for each mode, which ran from 03:03 to 05:55.
 
 Checks of the command
 ---------------------
@@ -42,12 +49,12 @@ ir           pass       2142
 gatesim      pass       2261, 24 of 24 runs of the routed and synthesized netlists at 0.909 ns
 drc          pass       2578, on 74 of 368 windows, 48,497 markers in 14 rules that stock blocks break too
 mutants      pass       2694, the same survivors (7 and 98) as 1.0 and 1.1
-sdc          not run    the constraint audit had not finished
-constrained  not run    the constraint audit had not finished
-exceptions   not run    the constraint audit had not finished
-clocks       not run    the constraint audit had not finished
-goals        not run    comes after the rest
-record       not run    comes after the rest
+clocks       pass       11341, ``core_clk`` port skew 18.6 ps at SS (45.5 ps allowed), clock slew 53.9 ps at TT
+constrained  pass       11342, the resets timed by ``set_max_delay`` alone
+exceptions   pass       11342, 16 exceptions on 112 of 47,844 endpoints
+sdc          pass       11343
+goals        pass       0, ``bench_page_cycles`` and the outline
+record       n/a        16 figures written to ``runs/signoff.csv``
 ============ ========== ================================================================================
 
 The checks rebuilt, frozen and antenna are not applicable (no rebuilt view, nothing frozen, no antenna

@@ -15,6 +15,22 @@ ebro_xpe,setup_slack_ns,0.017601
 ebro_xpe,synth_cells,38320
 ebro_xpe,timed_endpoints,47844
 ebro_xpe,wire_length_um,723148
+ebro_xpe_1100,bench_page_cycles,1024
+ebro_xpe_1100,bench_stripe_change_cycles,5674
+ebro_xpe_1100,cell_area_um2,7655.17
+ebro_xpe_1100,core_area_um2,33966.2
+ebro_xpe_1100,die_area_um2,34783.8
+ebro_xpe_1100,die_aspect,1.5
+ebro_xpe_1100,excepted_endpoints,112
+ebro_xpe_1100,exceptions,16
+ebro_xpe_1100,hold_slack_ns,0.010075
+ebro_xpe_1100,max_delays_ns,3.909
+ebro_xpe_1100,period_ns,0.909
+ebro_xpe_1100,power_mw,76.227
+ebro_xpe_1100,setup_slack_ns,0.045191
+ebro_xpe_1100,synth_cells,37816
+ebro_xpe_1100,timed_endpoints,47844
+ebro_xpe_1100,wire_length_um,625204
 ebro_xpe_eco,bench_page_cycles,1024
 ebro_xpe_eco,bench_stripe_change_cycles,5156
 ebro_xpe_eco,cell_area_um2,7848.17
