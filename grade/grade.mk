@@ -62,7 +62,7 @@ grade-reset-check: grade-final
 		netlist $(GRADE_ROOT)/build/flow/synth/ebro_xpe.v netlist $(GRADE_ROOT)/build/flow/final/ebro_xpe.v
 
 grade-equivalence-routed: grade-final
-	$(call prove_routed,$(GRADE_ROOT)/build/flow/final/ebro_xpe.v,$(ECO_RTL_FILES),$(GRADE_ROOT)/build/flow/synth/stages,$(abspath build)/grade/eqcheck_routed)
+	$(call prove_routed,$(GRADE_ROOT)/build/flow/final/ebro_xpe.v,$(ECO_RTL_FILES),$(GRADE_ROOT)/build/flow/synth/stages,$(abspath build)/grade/equivalence_routed)
 
 # the grade drops into the slot of 1.0 and 1.1: its abstract must equal 1.1's in outline and in every pin's
 # name, direction, layer and position. The check is also run on a copy with one pin moved by a track, which
@@ -88,7 +88,7 @@ grade-ci-flow: grade-root
 	$(GRADE_MAKE) ci-flow
 
 grade-equivalence: grade-global
-	$(call prove_routed,$(GRADE_ROOT)/build/flow/global/ebro_xpe.v,$(ECO_RTL_FILES),$(GRADE_ROOT)/build/flow/synth/stages,$(abspath build)/grade/eqcheck_global)
+	$(call prove_routed,$(GRADE_ROOT)/build/flow/global/ebro_xpe.v,$(ECO_RTL_FILES),$(GRADE_ROOT)/build/flow/synth/stages,$(abspath build)/grade/equivalence_global)
 
 grade-early: grade-place build/grade/design.json
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) --early $(GRADE_ROOT)/build/flow/place/ebro_xpe.def --out build/signoff/grade_early
