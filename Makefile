@@ -42,7 +42,7 @@ SIGNOFF_JOBS ?= 4
 ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-signoff: gds handoff eco-gds eco-handoff build/eco/bad_cone/ebro_xpe.def grade-handoff
+signoff: gds handoff eco-gds eco-handoff build/eco/bad_cone/ebro_xpe.def grade-handoff build/grade/design.json
 	@mkdir -p build/signoff
 	@echo "signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \
@@ -67,7 +67,7 @@ signoff: gds handoff eco-gds eco-handoff build/eco/bad_cone/ebro_xpe.def grade-h
 GRADE_SIGNOFF_JOBS ?= 8
 
 .PHONY: grade-signoff
-grade-signoff: gds eco-gds grade-handoff
+grade-signoff: gds eco-gds grade-handoff build/grade/design.json
 	@mkdir -p build/signoff
 	@echo "grade-signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \
