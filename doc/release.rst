@@ -1,10 +1,10 @@
 Release notes
 =============
 
-Release 1.2 (not made)
-----------------------
+Release 1.2
+-----------
 
-Release 1.2 is to be the 1.1 GHz speed grade of revision 1.1 (configuration ``ebro_xpe_1100``): the
+Release 1.2 is the 1.1 GHz speed grade of revision 1.1 (configuration ``ebro_xpe_1100``): the
 function, registers, ports, pin positions, outline and macros of 1.1, laid out again for a ``core_clk`` of
 0.909 ns, with ``cfg_clk`` at 1.818 ns and ``nand_clk`` and ``scan_clk`` unchanged. It drops into the slot
 of 1.0 and 1.1, since its abstract equals 1.1's pin for pin, and its ``core_clk`` mean at SS (307.9 ps)
@@ -12,11 +12,14 @@ lies within 10 ps of the 308.4 ps that the top balances to. The layout uses SLVT
 standard cells, all put in by setup repair on failing paths, and comes from revision 1.1's netlist as
 synthesized for 1.0 (``runs/grade_layout.rst``).
 
-Status: not made. The grade's layout is closed in the flow at commit ``4168e09``, and every own check
-passes on it. Its record run ended in ``SIGNOFF PASS`` (28 checks passed) and wrote the grade's figures to
-``runs/signoff.csv`` (``runs/grade_signoff.rst``). The release run, the grade's whole sign-off with the
-release bars from a clean checkout beside 1.0 and 1.1 rebuilt against their released DEFs (``make
-grade-signoff GRADE_SIGNOFF_FLAGS=--release``), is still to be run.
+Status: release 1.2 is commit ``04e7946``. The grade's layout is closed in the flow at commit ``4168e09``,
+and its record run ended in ``SIGNOFF PASS`` (28 checks passed) and wrote the grade's figures to
+``runs/signoff.csv``. One ``make grade-signoff GRADE_SIGNOFF_FLAGS=--release`` from a clean checkout of
+``04e7946``, with the build folder empty, rebuilt 1.0 and 1.1 to GDS with every stage's DEF equal to the
+released ones and the grade equal to the recorded layout, passed every own check, and ended in ``SIGNOFF
+PASS ebro_xpe_1100: 29 passed`` with the release bars, all 16 figures equal to the record
+(``runs/grade_signoff.rst``). ``make signoff`` of the three configurations together was not run; 1.0's and
+1.1's sign-off stands from the release run of 1.1.
 
 Release 1.1
 -----------

@@ -244,6 +244,15 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0 beside a stock block's markers
      - 19,508
      - 48,971
+   * - `1.1 GHz grade, release run of 1.2, SIGNOFF PASS with the release bars <grade_signoff.rst>`_
+     - sign-off
+     - +45.2
+     - 0.0
+     - +10.1
+     - as run 9
+     - 0 beside a stock block's markers
+     - 19,508
+     - 48,971
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.

@@ -1,5 +1,5 @@
-1.1 GHz grade: record run
-=========================
+1.1 GHz grade: record run and release run
+=========================================
 
 The record run of the grade ran the sign-off command on the layout of commit ``4168e09`` (run 9 of
 ``runs/grade_layout.rst``) in the working build, with ``signoff run signoff/ebro_xpe_1100.toml -j 8
@@ -95,3 +95,60 @@ A clean clone of commit ``41ca305``, laid out from an empty build folder with ``
 threads, gave every stage's DEF of the grade equal to those of the layout that the record run judged.
 ``runs/grade-defs.md5`` holds them, and ``make grade-check-defs`` (part of ``make grade-signoff``) compares a
 rebuilt grade with them, so a release run can show that it judges the same layout.
+
+Release run
+-----------
+
+The release run of 1.2 ran ``make grade-signoff GRADE_SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit ``04e7946`` with the build folder empty, from 11:20:24 UTC on 2026-12-22. The target built 1.0 and
+1.1 to GDS and the grade to its hand-off, ran the project's own checks on the three layouts, and then the
+sign-off command on the grade with the release bars, ``signoff run signoff/ebro_xpe_1100.toml -j 8
+--release``.
+
+============================================ ===========
+Part                                         Ended (UTC)
+============================================ ===========
+layouts of 1.0, 1.1 and the grade, and views 11:42:16
+own checks on the three layouts              11:46:03
+sign-off command (2 h 39 min)                14:25:16
+============================================ ===========
+
+The command ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS ebro_xpe_1100: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_page_cycles=1024 bench_stripe_change_cycles=5674 synth_cells=37816 die_area_um2=34784
+     core_area_um2=33966 cell_area_um2=7655.2 wire_length_um=6.252e+05 power_mw=76.227 period_ns=0.909
+     setup_slack_ns=0.045191 hold_slack_ns=0.010075 timed_endpoints=47844 exceptions=16
+     excepted_endpoints=112 max_delays_ns=3.909 die_aspect=1.5
+
+with the record check passing on 18 of 18 items: the 16 figures equal those of the record run. Times of
+the checks from the command's start, in seconds: lock 0, size 58, structure 76, placement 120, design 129,
+equiv 270, grid 272, lvs 383, crossings 445, parasitics and electrical 458, slack (36 of 36) and corners
+460, rtl 521, coverage 619, macros 622, bench (18 of 18) 629, power 1254, ir 1428, routing 1434, gatesim
+(24 of 24) 1463, drc 1597, mutants 1716, clocks, exceptions, constrained and sdc 9543 to 9544 (the
+constraint audit), goals and record 0 after it.
+
+Every own check passed: the floorplan check on the grade's placement (53.98% starting utilization); the
+clock check after the tree (latest sink 342.6 ps, mean 321.5 ps against a target of 325.2 ps, each SRAM
+offset within 10.7 ps of plan) and after routing (latest 325.6 ps, unscheduled skew 32.3 ps, mean 307.9
+ps against 308.4 ps); hold buffers 5.61% of the standard-cell area; SLVT 8.84% of the cells; the scan
+shift through 16 chains in 973 cycles; the four-state reset check, 0 unknown in 7,343 checks on the
+patched RTL, the grade's synthesized and routed netlists; the routed equivalence with the patched RTL
+(EQUIVALENT); the restart and command unit proofs; the abstract equal to 1.1's, and the copy with
+``cfg_rst_n`` moved by a track refused. Every stage's DEF of the rebuilt 1.0 (ten), the rebuilt 1.1 DEF and
+every stage's DEF of the grade (ten, against ``runs/grade-defs.md5``) were equal to the released ones and
+to those that the record run judged. The checkout was still clean after the run.
+
+Two earlier attempts at this run count for nothing. One of commit ``1fd4f60`` stopped at once, because the
+target did not make the grade's design description before the command read it (commit ``04e7946`` adds it
+as a prerequisite). One of commit ``04e7946`` from 07:05 UTC the same day had passed every check of the
+command but the constraint audit when the machine was replaced and the run ended with it.
+
+``make signoff``, which runs 1.0, 1.1 and the grade together with the own checks on each, was not run for
+this release: the three one-thread constraint audits of each of 1.0 and 1.1 (175 to 198 minutes each in
+the release run of 1.1) beside the grade's would not have ended within a session. Release 1.2 is therefore
+the grade's whole sign-off from a clean checkout, with 1.0 and 1.1 rebuilt to GDS and every stage's DEF
+equal to the released ones; 1.0's and 1.1's sign-off stands from the release run of 1.1
+(``runs/eco_1_1.rst``).
