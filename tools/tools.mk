@@ -13,6 +13,9 @@ ifeq ($(strip $(RTL_FILES)),)
 RTL_FILES := rtl/xpe_pkg.sv $(filter-out rtl/xpe_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif
 
+# bench logs of the simulator's runs, below a source tree
+BENCH_LOGS := build/bench/poppy/logs
+
 # synthesis
 INPUTS_synth = tools/synth.tcl constraints/func.sdc $(wildcard design.json) $(RTL_FILES)
 
