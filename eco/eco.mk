@@ -167,7 +167,7 @@ bench_case = rm -rf build/cases/$(1) && mkdir -p build/cases && cp -r $(ECO_COPY
 
 # the log is named as run_bench.sh names it, "+test=random +seed=1" giving test-random_seed-1.log
 bench_space := $(subst ,, )
-bench_case_log = build/cases/$(1)/build/bench/poppy/logs/$(subst $(bench_space),_,$(subst =,-,$(subst +,,$(strip $(2))))).log
+bench_case_log = build/cases/$(1)/$(BENCH_LOGS)/$(subst $(bench_space),_,$(subst =,-,$(subst +,,$(strip $(2))))).log
 
 .PHONY: bench-cases
 bench-cases: $(ECO_COPY)/design.json
