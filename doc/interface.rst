@@ -620,8 +620,9 @@ answered ``OKAY`` and dropped with the rest of the core's state.
    * - 0x000
      - ``ID``
      - RO
-     - 0x5845_0040 in 1.0, 0x5845_0140 in 1.1
-     - 31:16 0x5845, 15:8 version (0 in 1.0, 1 in 1.1), 7:0 ``WORD_LINES``
+     - 0x5845_0040 in 1.0, 0x5845_0140 in 1.1, 0x5845_0240 in 1.2
+     - 31:16 0x5845, 15:8 version (0 in 1.0, 1 in 1.1, 2 in 1.2), 7:0
+       ``WORD_LINES``
    * - 0x004
      - ``CONTROL``
      - RW
@@ -637,7 +638,8 @@ answered ``OKAY`` and dropped with the rest of the core's state.
      - ``COMMANDS``
      - RO
      - 0
-     - 15:0 commands carried out by the core since its reset
+     - 15:0 commands carried out by the core since its reset, wrapping in
+       1.0 and 1.1 and held at 0xFFFF in 1.2
    * - 0x010
      - ``STRIPE_ERRORS``
      - RO
@@ -662,18 +664,24 @@ answered ``OKAY`` and dropped with the rest of the core's state.
        3 egress), 4 slot 0 port, 5 slot 1 port, 14:8 free scoreboard
        entries
 
-The table gives revisions 1.0 and 1.1, which differ only in ``ID`` and
-``STRIPE_ERRORS``. ``COMMANDS``, ``PAGES_SENT`` and both halves of
-``PAGES_PARKED`` wrap at 16 bits in both revisions, and ``STRIPE_ERRORS``
-wraps in 1.0. In 1.1 ``STRIPE_ERRORS`` saturates instead. An update that would
-take it past 0xFFFF leaves it at 0xFFFF, whether one port or both refuse a
-beat in that cycle, so two refusals in one cycle from 0xFFFE read 0xFFFF. It
-then holds 0xFFFF until a clear or a core reset.
+The table gives revisions 1.0, 1.1 and 1.2. Revision 1.1 differs from 1.0
+only in ``ID`` and ``STRIPE_ERRORS``, and 1.2 differs from 1.1 only in ``ID``
+and ``COMMANDS``. ``PAGES_SENT`` and both halves of ``PAGES_PARKED`` wrap at
+16 bits in all three revisions, ``COMMANDS`` wraps in 1.0 and 1.1, and
+``STRIPE_ERRORS`` wraps in 1.0. In 1.1 ``STRIPE_ERRORS`` saturates instead.
+An update that would take it past 0xFFFF leaves it at 0xFFFF, whether one
+port or both refuse a beat in that cycle, so two refusals in one cycle from
+0xFFFE read 0xFFFF. It then holds 0xFFFF until a clear or a core reset.
+
+In 1.2 ``COMMANDS`` holds at 0xFFFF. A command at 0xFFFF is still carried out
+(a clear still clears ``STRIPE_ERRORS``) but leaves the count at 0xFFFF. Only
+a core reset returns it to 0. No ``COMMAND`` write clears it, and a
+configuration reset alone leaves it as it is.
 
 The counters are kept in the core domain and read through the synchronous
 2:1 crossing, so the crossing neither loses nor repeats an event however close
 together events fall. A ``COMMAND`` write is carried out once by the core
-within three ``core_clk`` cycles of its write response. In both revisions a
+within three ``core_clk`` cycles of its write response. In all revisions a
 clear that meets a refused beat in the same core cycle clears the old count
 and keeps the new event, so ``STRIPE_ERRORS`` reads 1 (or 2 when both ports
 refuse a beat in that cycle).

@@ -288,3 +288,25 @@ on the placed and routed database of release 1.0 rather than as a new layout.
 The new cells go into free sites, every other cell keeps its place, and only
 the nets whose pins change are routed again. The frozen RTL of 1.0 is not
 edited, and 1.1 is built from a patched copy of it.
+
+Revision 1.2
+------------
+
+Revision 1.2 changes two registers of revision 1.1 and nothing else. The
+Configuration registers section of the interface chapter gives all three
+revisions.
+
+``COMMANDS`` holds at 0xFFFF instead of wrapping, so that a count that has
+passed 0xFFFF is not read as a small one. A command at 0xFFFF is still carried
+out, and a clear still clears ``STRIPE_ERRORS``, but the count stays at
+0xFFFF until a core reset. As in 1.1, no ``COMMAND`` write clears
+``COMMANDS``.
+
+``ID`` reads version 2 in bits 15:8 (0x5845_0240 with 64 word lines).
+
+The hold is the counter's all-ones term gating its increment, and the version
+is a constant, so no flop is added and the ports, the register map and the
+cycle behaviour stay those of 1.1. Revision 1.2 is built from the patched copy
+of 1.1 with a second patch and is checked at the clocks of the 1.1 GHz grade.
+Its layout is a metal-only ECO, so the all-ones term is a tree of spare gates
+on the counter flops' inverted outputs.

@@ -816,6 +816,74 @@ and by ``make eco-equivalence-routed``. Two faults of the ECO configuration show
 ``make eco-bad-cone`` runs the project's routed equivalence on the second fault's netlist. The rule fails on
 it, but undecided after about 640 s and not with a trace.
 
+Revision 1.2
+------------
+
+Revision 1.2 is checked with a second patch of the bench (``eco/bench_1_2.patch``), applied after the
+patches of 1.1 to a copy of the sources under ``build/rev12/src``. Its design description runs the clocks of
+the 1.1 GHz grade, and its configuration is ``signoff/ebro_xpe_metal_eco.toml``. ``ID`` is expected to read
+version 2 wherever the bench reads it, so every run fails at its first read on the RTL of 1.1. The
+reference model gives ``COMMANDS`` as the number of commands since the core reset, held at 0xFFFF.
+
+The ``csr`` run ends with the sequence below, after the saturation sequence of 1.1. ``COMMANDS`` can only be
+moved by ``COMMAND`` writes, and the bench does not reach inside the design, so the count is filled with real
+writes. They go back to back, with both valids and ``csr_bready`` held high, and the port then takes one
+write every third ``cfg_clk`` cycle, the fastest that it allows. Back to back therefore means consecutive
+command slots, six core cycles apart, not adjacent core cycles. The fill of 65,507 commands took 393,043
+core cycles. The ``csr`` run now covers 487 us and takes 5 to 6 s in the sign-off's Verilator build (the
+twelve runs 9 to 10 s together), and its watchdog limit was raised from 240,000 to 700,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Expected ``COMMANDS``
+   * - 40 commands back to back, with a core reset of six cycles after the twelfth response and the
+       valids held high across it, so that the first write after the reset is offered in its first cycle
+     - the number of writes answered after the reset (27), the earlier ones being cleared. The first write
+       after the reset is taken 4 core cycles after ``core_rst_n`` rises, at the first edge at which the
+       port is ready
+   * - commands back to back until the count is 0xFFFE
+     - 0xFFFE
+   * - three commands back to back
+     - 0xFFFF, not 0x0001
+   * - one command, a clear, then 100 commands back to back
+     - 0xFFFF, with ``STRIPE_ERRORS`` cleared by the clear
+   * - a configuration reset alone
+     - 0xFFFF
+   * - a core reset, then one command
+     - 0, then 1
+
+A hold term one count off (``tests/cases/rev12_commands_wraps.patch``), with which 0xFFFF + 1 wraps to 0,
+is a fault of the configuration that must fail the bench. ``make rev12-bench-case`` runs it on the ``csr``
+run, which fails with ``register 00c reads 00000001, expected 0000ffff``.
+
+Neither draw of the sign-off's mutant check put a mutant in the hold logic of ``COMMANDS`` or in the
+``ID`` value. The default draw caught 29 of 30 and 19 of 20, and its two survivors are mutants 7 and 98
+(see Mutants). A second draw (seed 2) passed exactly at the bars, with 26 of 30 and 14 of 20 caught, and
+none of its survivors lies in the changed logic either. Six faulty copies were therefore made by hand and run
+on the ``csr`` run, and every one fails it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - First failing check
+   * - the counter of 1.1, which wraps
+     - ``register 00c reads 00000001, expected 0000ffff``
+   * - the hold term on bits 15:1, which holds at 0xFFFE
+     - ``register 00c reads 0000fffe, expected 0000ffff``
+   * - the hold term on bits 14:0, which holds at 0x7FFF
+     - ``register 00c reads 00007fff, expected 0000fffe``
+   * - a clear that also zeroes ``COMMANDS``
+     - ``register 00c reads 00000000, expected 00000001``
+   * - a command at 0xFFFF that sets the count to 0
+     - ``register 00c reads 00000001, expected 0000ffff``
+   * - ``ID`` left at version 1
+     - ``ID reads 58450140``
+
+Gate-level runs, equivalence and the layout of revision 1.2 are not yet made.
+
 Not covered
 -----------
 

@@ -1,0 +1,154 @@
+--- a/tb/ebro_xpe_tb.sv
++++ b/tb/ebro_xpe_tb.sv
+@@ -14,7 +14,7 @@
+   localparam bit [11:0] REG_PAGES_PARKED = 12'h018;
+   localparam bit [11:0] REG_STATUS = 12'h01c;
+ 
+-  localparam bit [7:0] ID_VERSION = 8'h01;
++  localparam bit [7:0] ID_VERSION = 8'h02;
+ 
+   localparam int ORDER_SEQUENTIAL = 0;
+   localparam int ORDER_BANK_MAJOR = 1;
+@@ -1908,6 +1908,7 @@
+     check_register(REG_COMMANDS, 32'd1);
+ 
+     test_error_saturation();
++    test_command_hold();
+   endtask
+ 
+   // each port sends beats of the stripe that the other port holds
+@@ -2051,6 +2052,111 @@
+     check_register(REG_COMMANDS, 32'(1 + clears));
+   endtask
+ 
++  // COMMAND writes of 0 back to back, with both valids and bready held high, so that the core carries out one
++  // command every third cfg_clk cycle. Writes answered once a core reset has ended are counted apart.
++  int burst_answered;
++  int burst_after_reset;
++  longint burst_first_after_reset;
++
++  task automatic command_burst(int count);
++    int taken;
++    int resets_before;
++    longint start;
++    start = core_cycle;
++    resets_before = core_resets;
++    taken = 0;
++    burst_answered = 0;
++    burst_after_reset = 0;
++    burst_first_after_reset = -1;
++    @(negedge cfg_clk);
++    csr_awaddr = REG_COMMAND;
++    csr_wdata = 32'h0;
++    csr_wstrb = 4'hf;
++    csr_awvalid = 1'b1;
++    csr_wvalid = 1'b1;
++    csr_bready = 1'b1;
++    while (burst_answered < count) begin
++      if (csr_awvalid && csr_awready === 1'b1) begin
++        if (csr_wready !== 1'b1) fail("COMMAND address taken without its data");
++        taken++;
++        if (core_resets != resets_before && burst_first_after_reset < 0) burst_first_after_reset = core_cycle;
++      end
++      if (csr_bvalid === 1'b1) begin
++        if (csr_bresp !== 2'b00) fail($sformatf("COMMAND write answered %b", csr_bresp));
++        burst_answered++;
++        if (core_resets != resets_before) burst_after_reset++;
++      end
++      @(negedge cfg_clk);
++      if (taken == count) begin
++        csr_awvalid = 1'b0;
++        csr_wvalid = 1'b0;
++      end
++    end
++    csr_bready = 1'b0;
++    $display("%0d commands in %0d cycles", count, core_cycle - start);
++    @(negedge core_clk);
++  endtask
++
++  // COMMANDS holds at 0xFFFF until a core reset
++  task automatic test_command_hold();
++    longint total;
++    longint release_cycle;
++
++    phase = "core reset while commands stream";
++    fork
++      command_burst(40);
++      begin
++        while (burst_answered < 12) @(negedge core_clk);
++        pulse_core_reset(6);
++        release_cycle = core_cycle;
++      end
++    join
++    if (burst_after_reset == 0 || burst_after_reset >= 40)
++      fail($sformatf("%0d of 40 commands answered after the core reset", burst_after_reset));
++    $display("first command after the core reset taken %0d core cycles after core_rst_n rose",
++             burst_first_after_reset - release_cycle);
++    settle_command();
++    total = burst_after_reset;
++    check_register(REG_COMMANDS, held_commands(total));
++
++    phase = "commands back to back up to 0xFFFE";
++    command_burst(32'hfffe - int'(total));
++    total = 32'hfffe;
++    settle_command();
++    check_register(REG_COMMANDS, held_commands(total));
++
++    phase = "commands back to back through 0xFFFF";
++    command_burst(3);
++    total += 3;
++    settle_command();
++    check_register(REG_COMMANDS, held_commands(total));
++
++    phase = "commands at 0xFFFF";
++    csr_write(REG_COMMAND, 32'h0);
++    settle_command();
++    check_register(REG_COMMANDS, 32'hffff);
++    csr_write(REG_COMMAND, 32'h1);
++    settle_command();
++    check_register(REG_COMMANDS, 32'hffff);
++    check_register(REG_STRIPE_ERRORS, 32'h0);
++    command_burst(100);
++    settle_command();
++    check_register(REG_COMMANDS, 32'hffff);
++
++    phase = "cfg reset at 0xFFFF";
++    pulse_cfg_reset(3);
++    repeat (20) @(negedge core_clk);
++    check_register(REG_COMMANDS, 32'hffff);
++
++    phase = "core reset at 0xFFFF";
++    pulse_core_reset(6);
++    repeat (20) @(negedge core_clk);
++    check_register(REG_COMMANDS, 32'h0);
++    csr_write(REG_COMMAND, 32'h0);
++    settle_command();
++    check_register(REG_COMMANDS, 32'd1);
++  endtask
++
+   // read-return pass-through across resets
+   task automatic test_readret();
+     int host_a;
+@@ -2380,7 +2486,7 @@
+       "core_reset": limit = 60000;
+       "cfg_reset": limit = 60000;
+       "nand_reset": limit = 80000;
+-      "csr": limit = 240000;
++      "csr": limit = 700000;
+       "readret": limit = 60000;
+       default: limit = 200000;
+     endcase
+--- a/model/xpe_ref_model.sv
++++ b/model/xpe_ref_model.sv
+@@ -50,6 +50,11 @@
+     return refusals > 64'hffff ? 32'h0000_ffff : 32'(refusals);
+   endfunction
+ 
++  // COMMANDS after a number of commands since the core reset
++  function automatic bit [31:0] held_commands(longint count);
++    return count > 64'hffff ? 32'h0000_ffff : 32'(count);
++  endfunction
++
+   // deterministic random source, the same in every simulator
+   class random_source;
+     bit [63:0] state;
