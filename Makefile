@@ -4,12 +4,15 @@ SIGNOFF_FLAGS ?=
 CONFIG := signoff/ebro_xpe.toml
 
 include tools/tools.mk
+include tools/spares.mk
 include flow/flow.mk
 include model/murphi/model.mk
 include flow/handoff.mk
 include tb/formal/formal.mk
 include eco/eco.mk
+include eco/rev12.mk
 include grade/grade.mk
+include spares/spares.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 

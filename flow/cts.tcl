@@ -65,6 +65,13 @@ if {[file exists tools/hooks/cts.tcl]} {
 clock_tree_synthesis -root_buf $clock_root_cell -buf_list $clock_cells \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
 
+# registers that the settings hold once they are sinks of the tree
+if {[info exists held_after_tree]} {
+    set held [get_cells $held_after_tree]
+    set_dont_touch $held
+    puts "cts: [llength $held] cells held after the tree"
+}
+
 # the tree builder also buffers the short wire from each clock port to its mux, which only adds latency. One
 # buffer beside each clock port takes their place, scan_clk's too, so that no port meets logic bare.
 set port_buffers [lmap inst [$block getInsts] {
@@ -97,6 +104,41 @@ if {$clock_least_cell ne ""} {
 detailed_placement
 set core_mean [clock_mean core_clk]
 puts [format "cts: core_clk mean latency %.1f ps at SS" $core_mean]
+
+# a late tree
+# delay cells can only make the tree later, so a tree that lands past its window is brought in at the top:
+# the tree's buffers take the flavour that the settings name for them, one depth from the root at a time,
+# since every sink passes one buffer of each depth, until the mean lands within a third of the window
+proc tree_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+
+if {$clock_mean_target_tree ne "" && [info exists early_tree_flavour]} {
+    set depth 0
+    set level [tree_loads [$block findNet u_core_clock_mux.clk_out]]
+    while {[llength $level] && $core_mean > $clock_mean_target_tree + $clock_mean_window / 3.0} {
+        set next {}
+        foreach inst $level {
+            set faster [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$inst getMaster] getName] _$early_tree_flavour]]
+            if {$faster ne "NULL"} {
+                $inst swapMaster $faster
+            }
+            lappend next {*}[tree_loads [[$inst findITerm Y] getNet]]
+        }
+        set before $core_mean
+        set core_mean [clock_mean core_clk]
+        puts [format "cts: core_clk tree depth %d, %d buffers to %s, mean %.1f to %.1f ps" $depth [llength $level] \
+            $early_tree_flavour $before $core_mean]
+        set level $next
+        incr depth
+    }
+}
 
 # tree nodes of core_clk ahead of the clock gates, with the places of every pin on their nets
 set taps {}

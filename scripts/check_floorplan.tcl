@@ -46,8 +46,30 @@ close $netlist
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
+
+# spare cells of the layout, which the synthesized netlist never holds, stated beside it
+set placed_area 0.0
+set placed_cells 0
+set spare_area 0.0
+set spare_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set placed_area [expr {$placed_area + $area}]
+    incr placed_cells
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        incr spare_cells
+    }
+}
+set spares ""
+if {$spare_cells} {
+    set spares [format ", spares outside it: %d cells, %.1f um2, %.2f%% of the placed standard-cell area and %.2f%% of the cells" \
+        $spare_cells $spare_area [expr {100 * $spare_area / $placed_area}] [expr {100.0 * $spare_cells / $placed_cells}]]
+}
 judge utilization [expr {abs($utilization - 100 * $core_utilization) <= 1.0 && $core_utilization == 0.54}] \
-    [format "%.2f%% of a %.0f um2 core (target %.0f%% within a point)" $utilization $core_area [expr {100 * $core_utilization}]]
+    [format "%.2f%% of a %.0f um2 core (target %.0f%% within a point)%s" $utilization $core_area [expr {100 * $core_utilization}] $spares]
 
 # outline
 set die [$block getDieArea]
