@@ -278,5 +278,15 @@ The read-return pass-through still leaves exactly two ``core_clk`` cycles after 
 1.818 ns. The stripe change depends on ``nand_clk``, so it takes about 2,063 ``nand_clk`` cycles as before,
 5,674 ``core_clk`` cycles at the grade's period on the bench's workload.
 
+At 0.909 ns the timer finds no common period of ``core_clk`` and ``nand_clk`` within its search and
+warns once (``STA-1010 No common period was found between clocks core_clk and nand_clk``). The warning does
+not change a check. The only paths between the two clocks are the 18 that end on the first stage of an
+egress FIFO synchronizer (nine each way: Gray pointers and the reset copies), and each is timed against its
+own ``set_max_delay`` of one ``core_clk`` period with clock latency ignored (path group ``path delay``,
+required time 0.909 ns less setup) and has its hold check removed, so no clock edge pair is used for
+them. On the grade's routed layout the least of these slacks at SS is +635.7 ps
+(``u_nand_reset_sync.stage2`` to ``u_egress_fifo.u_reset_to_core.stage1[0]``). At 1.0 ns the two periods have a
+common period of 5 ns.
+
 The grade uses SLVT cells on 8.84% of its standard cells, all on paths that setup repair found short. Power
 at TT and the IR drop on the grade are given in the README's table with the sign-off run that measured them.

@@ -4,77 +4,168 @@ Release notes
 Release 1.2
 -----------
 
-Release 1.2 is the 1.1 GHz speed grade of revision 1.1 (configuration ``ebro_xpe_1100``): the
+Release 1.2 is the 1.1 GHz speed grade of revision 1.1 (configuration ``ebro_xpe_1100``). It keeps the
 function, registers, ports, pin positions, outline and macros of 1.1, laid out again for a ``core_clk`` of
 0.909 ns, with ``cfg_clk`` at 1.818 ns and ``nand_clk`` and ``scan_clk`` unchanged. It drops into the slot
-of 1.0 and 1.1, since its abstract equals 1.1's pin for pin, and its ``core_clk`` mean at SS (307.9 ps)
-lies within 10 ps of the 308.4 ps that the top balances to. The layout uses SLVT cells on 8.84% of the
-standard cells, all put in by setup repair on failing paths, and comes from revision 1.1's netlist as
-synthesized for 1.0 (``runs/grade_layout.rst``).
+of 1.0 and 1.1, since its abstract equals 1.1's pin for pin, and its ``core_clk`` mean at SS after routing
+(307.9 ps) lies within 10 ps of the 308.4 ps that the top balances to. The latest sink is at 325.6 ps.
 
-Status: release 1.2 is commit ``04e7946``. The grade's layout is closed in the flow at commit ``4168e09``,
-and its record run ended in ``SIGNOFF PASS`` (28 checks passed) and wrote the grade's figures to
-``runs/signoff.csv``. One ``make grade-signoff GRADE_SIGNOFF_FLAGS=--release`` from a clean checkout of
-``04e7946``, with the build folder empty, rebuilt 1.0 and 1.1 to GDS with every stage's DEF equal to the
-released ones and the grade equal to the recorded layout, passed every own check, and ended in ``SIGNOFF
-PASS ebro_xpe_1100: 29 passed`` with the release bars, all 16 figures equal to the record
-(``runs/grade_signoff.rst``). ``make signoff`` of the three configurations together was not run; 1.0's and
-1.1's sign-off stands from the release run of 1.1.
+The layout comes from revision 1.1's netlist as synthesized for 1.0. SLVT cells make up 8.84% of the
+standard cells, all of them put in by setup repair on failing paths, and the ``scan_en`` tree is built by
+tiles (``runs/grade_first_run.rst``, ``runs/grade_layout.rst``). The grade's settings, its placement stage,
+the make rules that run 1.0's flow in a folder of its own with them, the endpoint classes of a stage and
+the abstract comparison are kept in ``grade/``.
+
+The shared flow, constraints and checks changed for the grade only through settings whose defaults are
+1.0's. Releases 1.0 and 1.1 and their figures therefore stand as released, and the rebuild of both with
+every stage's DEF equal to the released ones confirms it.
+
+Status
+~~~~~~
+
+Release 1.2 is commit ``04e7946`` (tag ``v1.2``). The grade's layout was closed in the flow at commit
+``4168e09``. A clean clone lays it out again with every stage's DEF equal to that layout's, which ``make
+grade-check-defs`` checks against ``runs/grade-defs.md5``.
+
+The record run of that layout (``signoff run signoff/ebro_xpe_1100.toml --record``, from 02:46 to 05:55
+UTC in the working build) ended in ``SIGNOFF PASS ebro_xpe_1100: 28 passed``. It measured a setup slack of
++45.2 ps at SS at 0.909 ns, a hold slack of +10.1 ps, a ``core_clk`` port skew of 18.6 ps of the 45.5 ps
+allowed and 76.2 mW at TT, and wrote the grade's 16 figures to ``runs/signoff.csv``
+(``runs/grade_signoff.rst``).
+
+The release run was ``make grade-signoff GRADE_SIGNOFF_FLAGS=--release`` from a clean checkout of
+``04e7946`` with the build folder empty. It rebuilt 1.0 and 1.1 to GDS with every stage's DEF equal to the
+released ones and the grade with every stage's DEF equal to the layout of the record run. It passed every
+own check on the three layouts and ended in ``SIGNOFF PASS ebro_xpe_1100: 29 passed`` with the release
+bars, its record check finding all 16 figures equal to the record run's. The whole target took 3 h 5 min,
+2 h 39 min of it in the sign-off command (``runs/grade_signoff.rst``, section Release run).
+
+``make signoff`` of the three configurations together was not run for this release, because the
+one-thread constraint audits of 1.0 and 1.1 take about three hours each. The sign-off of 1.0 and 1.1 stands
+from the release run of 1.1. Side by side with the release run, the sign-off command's constraint check
+(``--only sdc``) ran on the configurations of 1.0 and 1.1 with the constraints that now take their periods
+from variables. It passed 23 of 23 items at each, on layouts of commit ``04e7946`` whose every DEF equals
+the released ones, in about 5 h 6 min each.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of the sign-off command ran with the grade's configuration. The project's own checks ran on
+the grade's layout: floorplan, clocks after the tree and after routing, hold buffers, SLVT share, scan
+shift, four-state reset, equivalence of the routed netlist with the patched RTL, and the abstract against
+1.1's. ``make signoff`` of the three configurations together was not run.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The limitations of 1.0 and 1.1 below hold for 1.2 as well. Beside them:
+
+- The tree builder lands the ``core_clk`` mean anywhere from 321 to 339 ps on placement estimates as the
+  placement changes, and the delay cells behind the clock mux can only make an early tree later. A change
+  that moves the placement can therefore push the mean out of its window, and only the clock check will
+  show it.
+- The flush unit's entry registers are still the latest ``core_clk`` sinks, 17.7 ps after the mean, which
+  the spill outputs pay for. Their clock slew at TT is 53.9 ps of the 60 ps allowed (38.1 ps in 1.0).
+- A later repair shrank one ``scan_en`` leaf driver to BUFx2, and the trim after routing upsized it again.
+  Its slew is 288.7 ps against 320 ps.
+- The timer warns that ``core_clk`` at 0.909 ns and ``nand_clk`` at 2.5 ns have no common period. The
+  bounds of the crossings cover it, but the warning was not looked into further.
+- The bench check that the next host stripe is still waiting at the first restart has never been seen to
+  fail (see the verification chapter, Revision 1.1).
 
 Release 1.1
 -----------
 
-Revision 1.1 is a functional ECO on the routed database of release 1.0. ``STRIPE_ERRORS`` saturates at
-0xFFFF instead of wrapping, and ``ID`` reads version 1 in bits 15:8 (see the specification, Revision 1.1,
-and the interface chapter's register table). No port, register, flop, clock or placed cell of 1.0 changes,
-and the hand-off keeps 1.0's abstract, constraints, scan chains and skew schedule. The RTL and bench
-changes are ``eco/rtl.patch`` and ``eco/bench.patch`` on a copy of the frozen sources, and the layout is
-``eco/eco.tcl`` on the routed 1.0 database: 43 gates copied into free sites, 33 swept, none of the start
-cells moved, and 146 nets whose pins changed routed again (``runs/eco_1_1.rst``).
+Revision 1.1 is a functional ECO on the routed database of release 1.0 (configuration ``ebro_xpe_eco``).
+``STRIPE_ERRORS`` saturates at 0xFFFF instead of wrapping, and ``ID`` reads version 1 in bits 15:8 (see the
+specification, Revision 1.1, and the interface chapter's register table). No port, register, flop, clock or
+placed cell of 1.0 changes, and the hand-off keeps 1.0's abstract, constraints, scan chains and skew
+schedule.
 
-Status: release 1.1 is commit ``bf6d5b4``. The record run of commit ``0efdd36`` (``make signoff
-ECO_SIGNOFF_FLAGS=--record``, clean checkout, empty build folder) ended in ``SIGNOFF PASS`` at both
-configurations and wrote 1.1's figures to ``runs/signoff.csv``; commit ``bf6d5b4`` holds that record. One
-whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of ``bf6d5b4``, with the build folder
-empty, then ended in ``SIGNOFF PASS`` at both configurations with the release bars (1.0: 29 passed; 1.1: 31
-passed, the frozen, goals, faults and record checks among them), each record check finding all 16 figures
-equal, and every own check passed on both layouts (``runs/eco_1_1.rst``, section Release run).
+The RTL and bench changes are ``eco/rtl.patch`` and ``eco/bench.patch``, applied to a copy of the frozen
+sources. The layout change is ``eco/eco.tcl``, a scripted stage on the routed 1.0 database that copies 43
+gates into free sites, sweeps 33 that nothing reads any more, moves none of the start cells and routes
+again only the 146 nets whose pins change (``runs/eco_1_1.rst``). The netlist comparison and the make rules
+of the ECO are also kept in ``eco/``.
 
-What 1.1 hands over beside 1.0's views: ``make eco-handoff`` writes the ECO's routed database and DEF,
-GDS, abstract, Liberty and SPEF at SS, TT and FF, netlist, both SDC files, skew schedule and scan chains
-into ``build/eco/handoff/`` (see the hand-off chapter, Revision 1.1). The abstract, both SDC files, the scan
-chains and the skew schedule are equal to 1.0's; the Liberty views, SPEF, netlist, DEF and GDS are new.
+Status
+~~~~~~
 
-Run on 1.1: every check of the sign-off command with the ECO's configuration, including the frozen check
-against 1.0's routed DEF and the two faults of a bad ECO; the project's floorplan, clock, hold-buffer and
-SLVT checks, the scan shift through all 16 chains, the four-state reset check on the patched RTL and both
-ECO netlists, the equivalence proof of the ECO's routed netlist with the patched RTL, the property proofs of
-the two surviving mutants on the patched units, and the comparison of the skew schedule with 1.0's. Not
-run on 1.1, as on 1.0: a scan capture test, flat timing with a top, and the antenna check of the top's nets
-into the block.
+Release 1.1 is commit ``bf6d5b4`` (tag ``v1.1``), which holds the record of commit ``0efdd36``.
 
-Known limitations of 1.1 beside those of 1.0 below: the saturation logic drew no mutant of its own from the
-sign-off command's draw; the bench places the clear that meets a refusal at an offset measured on the RTL,
-so a change of the CSR pipeline's depth would move it; and the project's own routed equivalence ends
-undecided, not with a trace, on the bad ECO whose cone was left out, which the sign-off command's
-equivalence rejects.
+The record run of commit ``0efdd36`` (``make signoff ECO_SIGNOFF_FLAGS=--record JOBS=8`` from a clean
+checkout, with the build folder empty) rebuilt 1.0 and the ECO and ended in ``SIGNOFF PASS`` at both
+configurations. 1.0 passed 29 checks, its record check equal to 1.0's figures. 1.1 passed 30, with its
+frozen figures at the goals set from the plan and both faults of a bad ECO caught. Every own check passed
+on both layouts, and every stage's DEF of the rebuilt 1.0 equals the release's. The whole target took 4 h
+0 min, 3 h 34 min of it in the two sign-off commands side by side. The run wrote 1.1's figures to
+``runs/signoff.csv``.
+
+The release run was ``make signoff SIGNOFF_FLAGS=--release JOBS=8`` from a clean checkout of ``bf6d5b4``
+with the build folder empty. It ended in ``SIGNOFF PASS`` at both configurations with the release bars,
+1.0 with 29 checks passed and 1.1 with 31 (the frozen, goals, faults and record checks among them). Each
+record check found all 16 figures equal to the record run's, and every own check passed again on both
+layouts. The whole target took 4 h 19 min, 3 h 45 min of it in the two commands (``runs/eco_1_1.rst``,
+section Release run).
+
+Most of that time is spent in the four constraint audits (functional and shift mode at SS for each
+configuration), which run on one thread each. Each took 175 to 198 minutes in the two runs, against the
+400 minutes that ``patience = 20`` gives it.
+
+Hand-off
+~~~~~~~~
+
+``make eco-handoff`` writes the ECO's routed database and DEF, GDS, abstract, Liberty and SPEF at SS, TT
+and FF, netlist, both SDC files, skew schedule and scan chains into ``build/eco/handoff/`` (see the
+hand-off chapter, Revision 1.1). The abstract, both SDC files, the scan chains and the skew schedule are
+equal to 1.0's. The Liberty views, SPEF, netlist, DEF and GDS are new.
+
+What was run and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every check of the sign-off command ran with the ECO's configuration, including the frozen check against
+1.0's routed DEF and the two faults of a bad ECO. The project's floorplan, clock, hold-buffer and SLVT
+checks ran, with the scan shift through all 16 chains, the four-state reset check on the patched RTL and
+both ECO netlists, the equivalence proof of the ECO's routed netlist with the patched RTL, the property
+proofs of the two surviving mutants on the patched units, and the comparison of the skew schedule with
+1.0's. As on 1.0, a scan capture test, flat timing with a top and the antenna check of the top's nets into
+the block were not run.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+The limitations of 1.0 below hold for 1.1 as well. Beside them:
+
+- The saturation logic drew no mutant of its own from the sign-off command's draw.
+- A clear that drops both refusals of its own cycle passes the bench, since at the ports it looks like a
+  legal clear one cycle later. The property proof of the CSR unit rejects it.
+- The bench places the clear that meets a refusal at an offset measured on the RTL, so a change of the CSR
+  pipeline's depth would move it.
+- The project's own routed equivalence ends undecided, not with a trace, on the bad ECO whose cone was left
+  out. The sign-off command's equivalence rejects that ECO.
+- A whole ``make signoff`` of 1.0 and 1.1 takes more than four hours, most of it in the constraint audits.
 
 Release 1.0
 -----------
 
 Release 1.0 is the first hand-off of Ebro-XPE to chip integration: the frozen RTL, its testbench and
-models, the routed block on ASAP7 at 1.0 GHz and the views that the top reads.
+models, the routed block on ASAP7 at 1.0 GHz and the views that the top reads (configuration
+``ebro_xpe``).
 
 Status
 ~~~~~~
 
-Release 1.0 is commit ``547b1f2``. One whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout
-of it, with the build folder empty, ended in ``SIGNOFF PASS`` with the release bars, and every check of the
-project passed after it (``runs/signoff.rst``). The record check of that run compared every figure with the
-record that the whole run of commit ``6402505`` had written on the same layout, and found each one equal.
+Release 1.0 is commit ``547b1f2`` (tag ``v1.0``). One whole ``make signoff SIGNOFF_FLAGS=--release`` from
+a clean checkout of it, with the build folder empty, ended in ``SIGNOFF PASS`` with the release bars, and
+every check of the project passed after it (``runs/signoff.rst``). The record check of that run compared
+every figure with the record that the whole run of commit ``6402505`` had written on the same layout, and
+found each one equal. ``make signoff`` still rebuilds 1.0 with every stage's DEF equal to the release's
+(``runs/release-1.0-defs.md5``).
 
 Contents
 ~~~~~~~~
+
+The outline is frozen since RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -99,10 +190,10 @@ Figures
 ~~~~~~~
 
 The figures are those of the release run named under Status, with the table of every target in the README
-and the run's tables in ``runs/signoff.rst``. In short: setup slack +17.6 ps and hold slack +8.2 ps at
-the worst corner, IR drop 6.1 mV of the 21 mV allowed, no DRC, LVS, antenna or router violation, 1,024
-cycles a page on the workload, 73.1 mW on the workload at TT (an estimate, since the macros have typical
-views only), on a die of 228.42 x 152.28 um with 51,204 placed cells.
+and the run's tables in ``runs/signoff.rst``. In short, the setup slack is +17.6 ps and the hold slack
++8.2 ps at the worst corner, the IR drop is 6.1 mV of the 21 mV allowed, and there is no DRC, LVS, antenna
+or router violation. The workload takes 1,024 cycles a page and 73.1 mW at TT (an estimate, since the
+macros have typical views only), on a die of 228.42 x 152.28 um with 51,204 placed cells.
 
 What was run and what was not
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -127,3 +218,5 @@ Known limitations
 - The Murphi models leave out resets, the FIFO's NAND side and the timing of spill and fill.
 - The ``core_clk`` port skew is 33 ps of the 50 ps allowed, at the flush entries behind one clock gate, and
   the latest ``core_clk`` sink is 9.4 ps inside its 350 ps limit.
+- The interface chapter does not give the depth of the status queue. The bench checks that the queue is
+  full wherever a step needs it to be.
