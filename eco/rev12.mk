@@ -40,3 +40,16 @@ rev12-bench-case: build/rev12/design.json
 	patch -s -p4 -d $(REV12_CASE) < tests/cases/rev12_commands_wraps.patch
 	! BENCH_ROOT=$(REV12_CASE) PERIOD_NS=0.909 tools/sim/run_bench.sh +test=csr
 	grep "register 00c reads 00000001, expected 0000ffff" $(REV12_CASE)/$(BENCH_LOGS)/test-csr.log
+
+# synthesis of revision 1.2 with the script of 1.0, which the sign-off's equivalence compares the ECO with
+REV12_RTL_FILES := $(addprefix $(REV12_COPY)/,$(RTL_FILES))
+INPUTS_REV12_synth = tools/synth.tcl constraints/func.sdc build/rev12/work/copy.done $(REV12_RTL_FILES)
+
+build/rev12/work/synth.md5: build/rev12/work/copy.done
+
+build/rev12/synth/ebro_xpe.v: build/rev12/work/synth.md5
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) build/rev12/synth $(REV12_RTL_FILES) > build/rev12/synth/synth.log 2>&1 || (tail -20 build/rev12/synth/synth.log; false)
+
+.PHONY: rev12-synth
+rev12-synth: build/rev12/synth/ebro_xpe.v
