@@ -13,6 +13,7 @@ include eco/eco.mk
 include eco/rev12.mk
 include grade/grade.mk
 include spares/spares.mk
+include eco/metal_eco.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 

@@ -143,6 +143,10 @@ dict for {name net} $changed {
     }
     set words [regexp -all -inline {\S+} [dict get $entries $name]]
     set index [lsearch -exact $words ROUTED]
+    if {$index < 0 && [llength [net_pins $net]] < 2} {
+        puts "metal_route: $name is left with one pin and no wire"
+        continue
+    }
     if {$index < 0} {
         error "metal_route: $name was not routed"
     }
@@ -218,6 +222,7 @@ set scale [expr {double([$tech getDbUnitsPerMicron])}]
 set length 0
 dict for {name net} $changed {
     set wire [$net getWire]
+    if {$wire eq "NULL"} continue
     set length [expr {$length + [$wire getLength]}]
     puts [format "metal_route: routed %s on %s, %.2f um" $name [wire_layers $net] [expr {[$wire getLength] / $scale}]]
 }

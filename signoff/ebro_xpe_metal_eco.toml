@@ -79,3 +79,45 @@ reason = "registers are whole words, only bits 1:0 of a write are defined, and c
 [[fault]]
 patch = "tests/cases/rev12_commands_wraps.patch"
 fails = "bench"
+
+# revision 1.2 is a metal-only ECO on the routed database of the spare-cell base: the same cells in the same
+# places, and no wire or via from M5 up changes
+[frozen]
+start = "build/spares/root/build/flow/final/ebro_xpe.def"
+keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+reason = "the change is mapped onto spare cells that the base already holds, and only M1 to M4 and their vias are routed again"
+
+# goals from the ECO plan: no cell added, removed, moved or resized, and the 34 nets whose pins change, of
+# which 9 are new spare outputs, 4 the tie nets of the two clusters used, and one the output of the bypassed
+# inverter, left with its driver alone
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 34
+
+# an ECO that adds a cell, and one that moves a held M5 wire, must each fail the frozen check
+[[fault]]
+name = "cell_added"
+build = "sh eco/metal_route_fault.sh cell build/metal_eco/final/ebro_xpe.def build/metal_eco/final/nets.txt"
+fails = "frozen"
+
+[[fault]]
+name = "held_wire_moved"
+build = "sh eco/metal_route_fault.sh wire build/metal_eco/final/ebro_xpe.def build/metal_eco/final/nets.txt"
+fails = "frozen"

@@ -7,6 +7,7 @@ root=$1
 grade/root.sh "$@"
 here=$(pwd)
 ln -sfn "$here/grade/flow/settings.tcl" "$root/flow/grade_settings.tcl"
+ln -sfn "$here/eco" "$root/eco"
 for file in spares/flow/*.tcl; do
     ln -sfn "$here/$file" "$root/flow/$(basename "$file")"
 done
