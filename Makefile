@@ -17,9 +17,10 @@ include eco/metal_eco.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 
-# what CI runs on every landing. The unit proofs also run on the units of 1.1, which the grade shares, and the
-# layouts of 1.0 and of the grade run side by side, at seven threads each.
-ci: bench eco-bench grade-bench-ci bench-cases proofs proofs-bad eco-proofs ci-layouts
+# what CI runs on every landing. The unit proofs also run on the units of 1.1, which the grade shares, the
+# layouts of 1.0 and of the grade run side by side, at seven threads each, and then the spare-cell base
+# through placement with its spare check.
+ci: bench eco-bench grade-bench-ci rev12-bench-ci rev12-bench-case bench-cases proofs proofs-bad eco-proofs ci-layouts
 
 .PHONY: ci-layouts
 ci-layouts: build/eco/synth/ebro_xpe.v
@@ -29,6 +30,7 @@ ci-layouts: build/eco/synth/ebro_xpe.v
 	( $(MAKE) --no-print-directory TOOL_THREADS=7 grade-ci > build/ci/grade.log 2>&1; echo $$? > build/ci/grade.status ) & \
 	wait; cat build/ci/release.log build/ci/grade.log; \
 	[ "$$(cat build/ci/release.status)" = 0 ] && [ "$$(cat build/ci/grade.status)" = 0 ]
+	$(MAKE) --no-print-directory TOOL_THREADS=14 EQUIV_THREADS=14 spares-ci
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/bench

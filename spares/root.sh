@@ -8,6 +8,7 @@ grade/root.sh "$@"
 here=$(pwd)
 ln -sfn "$here/grade/flow/settings.tcl" "$root/flow/grade_settings.tcl"
 ln -sfn "$here/eco" "$root/eco"
+ln -sfn "$here/tests" "$root/tests"
 for file in spares/flow/*.tcl; do
     ln -sfn "$here/$file" "$root/flow/$(basename "$file")"
 done
