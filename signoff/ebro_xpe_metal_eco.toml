@@ -89,8 +89,8 @@ layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad
 reason = "the change is mapped onto spare cells that the base already holds, and only M1 to M4 and their vias are routed again"
 
 # goals from the ECO plan: no cell added, removed, moved or resized, and the 34 nets whose pins change, of
-# which 9 are new spare outputs, 4 the tie nets of the two clusters used, and one the output of the bypassed
-# inverter, left with its driver alone
+# which 9 are new spare outputs, 4 the tie nets of the two clusters used, and two left with their driver
+# alone, the bypassed inverter's output and a repair buffer's
 [[goal]]
 figure = "cells_added"
 max = 0
