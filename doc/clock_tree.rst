@@ -88,6 +88,32 @@ The placement estimate prices clock wires higher than extraction does. The ``cor
 comes out 20 ps earlier once routed, while the ``cfg_clk`` tree, mostly delay cells at its root, moves less.
 The trim after routing therefore sizes the ``cfg_clk`` delay cells again against extracted wires.
 
+Landing the tree
+~~~~~~~~~~~~~~~~
+
+Where the settings give a target mean after the tree, delay cells between the ``core_clk`` mux and the root
+of its tree bring the mean to it, so every sink moves together. They can only make the tree later. A tree
+that lands more than a third of the window past its target is first brought in at the top: the tree
+builder's buffers take their SLVT twins one depth from the root at a time, since every sink passes one
+buffer of each depth, until the mean lands within a third of the window. The base with spare cells of
+release 1.3 turns this on. Its placement landed late, and two depths, one buffer each, brought it in
+(``runs/spares_base.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step on the base with spare cells
+     - ``core_clk`` mean after the tree (estimated wires)
+   * - tree built
+     - 333.7 ps
+   * - root buffer SLVT
+     - 329.4 ps
+   * - second depth SLVT
+     - 322.5 ps
+   * - SRAM taps and landing, no delay cell
+     - 326.3 ps, target 325.2 ps
+
+
 Skew schedule
 -------------
 

@@ -310,3 +310,59 @@ cycle behaviour stay those of 1.1. Revision 1.2 is built from the patched copy
 of 1.1 with a second patch and is checked at the clocks of the 1.1 GHz grade.
 Its layout is a metal-only ECO, so the all-ones term is a tree of spare gates
 on the counter flops' inverted outputs.
+
+Spare cells
+-----------
+
+Release 1.3 lays out the 1.1 GHz grade again with an ECO reserve of spare
+cells (configuration ``ebro_xpe_spares``), so that a later functional fix can
+be made in metal alone. The spares are a reserve of the layout, inserted after
+global placement. They are no logic of the RTL, and no layout before 1.3 holds
+them.
+
+Spares stand in clusters on a grid of 26 um across and 20 um up the core, in
+the north and south bands, in the free spans of the bank row and in the west
+column's CSR rows, and never inside a macro or its halo. A span holds a
+cluster at each end and more between them, so that the registers at the band
+corners also reach two clusters. Distance is counted along an M2 to M4 route
+that goes round the SRAMs, because the macros block M1 to M4, and every
+register must lie within 30 um of route from two clusters. The grid above gives
+62 clusters and a worst second-nearest cluster 28.75 um from a register.
+
+Each cluster holds two OR4x1, one OR4x2, an INVx1 and an INVx2, a NAND2x1 and
+a NAND2x2, a NOR2x1 and an AO21x1, with a tie-high and a tie-low cell, and the
+four clusters in the CSR rows hold one OR4x1 more. The kinds come from a trial
+synthesis of revision 1.1's and revision 1.2's changes with only the candidate
+kinds allowed. The scan flops give QN only, so every wide term came out as OR4,
+and AND4, AOI22, OAI22 and XOR2 found no use. The x2 cells drive a long hop.
+Any three of the CSR clusters hold twice revision 1.2's five OR4, two
+inverters and two NAND2.
+
+The logic spares are LVT. A metal-only change can never swap a threshold
+flavour, and a changed endpoint must meet the grade's period with the spares'
+own drive, which LVT gives at a tenth of SLVT's leakage. SLVT stays with setup
+repair. The spare flop is an SDFHx1 in RVT, the flavour of most functional
+flops, so that its scan hops keep their neighbours' hold.
+
+A cluster holds a spare flop only where at least eight functional registers
+stand within 10 um of it, and never in a bank channel, where the latest clock
+sinks are. A spare flop in a sparse corner became the tree's latest sink
+(346.4 of 350 ps) in the first trial. Each spare flop has its D on the
+cluster's tie-low net and its clock on ``core_clk`` before the tree is built,
+so the tree takes it as a sink and the scan stitch puts it on a chain. It is
+held once the tree is built, since the tree builder stops on a held register.
+Logic inputs are tied to the cluster's own tie cells, high for OR, NOR and OA
+kinds and low for the rest, and the outputs are left open. Logic and tie
+cells are held and fixed in place as soon as they are inserted.
+
+Spares take sites only, and the starting utilization is measured before they
+are inserted. They come to 0.98% of the standard-cell area and 1.62% of the
+cells at placement (724 cells, 38 of them flops) and 0.92% and 1.44% once
+routed, against a budget of 3% of the area and about 1.5% of the cells. The
+hold-buffer and SLVT shares are counted without them.
+
+Revision 1.2 is made as a metal-only ECO on the routed base (configuration
+``ebro_xpe_metal_eco``). No cell is added, removed, moved or resized. The
+change is mapped onto free spares, only the nets whose pins change are routed
+again on M2 to M4, and every other net's wiring and every wire and via from M5
+up are held.
