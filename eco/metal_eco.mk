@@ -99,12 +99,14 @@ metal-equivalence-routed: build/metal_eco/final/ebro_xpe.v build/rev12/design.js
 
 # every spare with its kind, place and whether the ECO took it, and the layers whose shapes differ from the base
 metal-spare-map: build/metal_eco/final/ebro_xpe.def
-	python3 eco/spare_map.py $(METAL_BASE)/ebro_xpe.def $< build/metal_eco/plan/binding.txt > build/metal_eco/spare_map.csv
-	@tail -1 build/metal_eco/spare_map.csv
+	@mkdir -p build/metal_eco/handoff
+	python3 eco/spare_map.py $(METAL_BASE)/ebro_xpe.def $< build/metal_eco/plan/binding.txt > build/metal_eco/handoff/ebro_xpe_spares.csv
+	@tail -1 build/metal_eco/handoff/ebro_xpe_spares.csv
 
 metal-masks: build/metal_eco/final/ebro_xpe.def
-	python3 eco/changed_masks.py $(METAL_BASE)/ebro_xpe.def $< > build/metal_eco/masks.txt
-	@cat build/metal_eco/masks.txt
+	@mkdir -p build/metal_eco/handoff
+	python3 eco/changed_masks.py $(METAL_BASE)/ebro_xpe.def $< > build/metal_eco/handoff/ebro_xpe_masks.txt
+	@cat build/metal_eco/handoff/ebro_xpe_masks.txt
 
 # hand-off views of the ECO, made by the rules of 1.0 in a folder whose build/flow/final is the ECO's and whose
 # flow is the base's
@@ -120,7 +122,7 @@ $(METAL_VIEW_ROOT)/build/flow/final: | spares-root
 	ln -sfn $(abspath build/metal_eco/final) $@
 
 .PHONY: metal-handoff metal-abstract
-metal-handoff: build/metal_eco/final/ebro_xpe.gds $(METAL_VIEW_ROOT)/build/flow/final
+metal-handoff: build/metal_eco/final/ebro_xpe.gds $(METAL_VIEW_ROOT)/build/flow/final metal-spare-map metal-masks
 	$(MAKE) --no-print-directory -C $(METAL_VIEW_ROOT) -f flow/handoff.mk handoff PLACE_ROUTE="$(PLACE_ROUTE)" \
 		HANDOFF_SDC_VARS="core_period=909 core_setup_uncertainty=27.3 cfg_period=1818 cfg_setup_uncertainty=54.6"
 

@@ -1,5 +1,7 @@
-"""Spare map of a metal-only ECO: every spare cell of the base with its master, cluster and place in um, and
-the patch label that the ECO bound to it, or free. Written as CSV, with a summary line at the end."""
+"""Spare map: every spare cell of a base layout with its master, cluster and place in um, and, given the
+DEF and binding of a metal-only ECO on it, the patch label that the ECO bound to it, or free. Written as CSV,
+with a summary line at the end.
+usage: spare_map.py BASE_DEF [ECO_DEF BINDING]"""
 import re
 import sys
 
@@ -15,10 +17,10 @@ def section(text, name):
 
 
 base = open(sys.argv[1]).read()
-eco = open(sys.argv[2]).read()
+eco = open(sys.argv[2]).read() if len(sys.argv) > 2 else base
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", base).group(1))
 binding = {}
-for line in open(sys.argv[3]):
+for line in open(sys.argv[3]) if len(sys.argv) > 3 else []:
     words = line.split("#")[0].split()
     if len(words) == 2:
         binding[words[1]] = words[0]

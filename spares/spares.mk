@@ -26,6 +26,8 @@ spares-gds: spares-root
 spares-handoff: spares-gds
 	$(SPARES_MAKE) -f $(CURDIR)/flow/handoff.mk handoff \
 		HANDOFF_SDC_VARS="core_period=909 core_setup_uncertainty=27.3 cfg_period=1818 cfg_setup_uncertainty=54.6"
+	python3 eco/spare_map.py $(SPARES_ROOT)/build/flow/final/ebro_xpe.def > $(SPARES_ROOT)/build/handoff/ebro_xpe_spares.csv
+	@tail -1 $(SPARES_ROOT)/build/handoff/ebro_xpe_spares.csv
 
 # the project's own checks on the base
 .PHONY: spares-checks spares-check-floorplan spares-check-clocks spares-check-cells spares-check-spares spares-check-spares-bad \
