@@ -250,3 +250,77 @@ of commit ``4168e09`` (``runs/grade_layout.rst``, run 9).
      - the grade's limits give 0.0546 ns, and the lock check of
        ``ebro_xpe_1100`` finds them as locked. The sdc check of the grade's
        constraints against them comes with the grade's layout.
+
+Spare cells and a metal-only ECO
+--------------------------------
+
+The plan of release 1.3, the 1.1 GHz grade laid out again with spare cells
+and revision 1.2 made as a metal-only ECO on it, was reviewed in the same way.
+Its findings continue the numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - The change does not fit the spare mix. The all-ones term of
+       ``COMMANDS`` is a NOR of 16 QN nets, which takes at least 8 gates
+       of three inputs or fewer, and revision 1.1's cone used kinds that the
+       mix lacks.
+     - serious
+     - The kinds come from a trial synthesis of revisions 1.1's and 1.2's
+       changes with only the candidates allowed. Every wide term came out as
+       OR4, so a cluster holds three OR4, and the CSR clusters one more.
+       The change is written in spare kinds alone.
+     - trial mapping (``runs/spare_kinds.rst``): revision 1.2 takes five OR4,
+       two inverters, two NAND2 and a tie-high. The patched netlist proves
+       equivalent to revision 1.2's RTL, and the ECO on the base used ten
+       spares of two CSR clusters with no cell added, removed, moved or
+       resized (frozen check 19 of 19).
+   * - 20
+     - "Within 30 um" of the CSR cannot be routed below M5, since the
+       nearest clusters lay behind bank 0, and base layers alone would pass
+       an M6 crossing.
+     - serious
+     - Clusters also in the west column's CSR rows, distance counted along
+       an M2 to M4 route round the macros, and the held layers listed under
+       ``layers``.
+     - spare check: every register within 30 um of route of two clusters,
+       worst 28.75 um. The ECO took clusters 42 and 52 in the CSR rows and
+       changed only M1 to M4 and V1 to V3, with V4 and M5 to Pad held under
+       ``layers`` (``runs/metal_eco.rst``).
+   * - 21
+     - The rebuilt clock tree can land late with no way back, and spare
+       flops mid-channel would be the latest sinks.
+     - serious
+     - Spare flops only where functional registers are and never in a bank
+       channel. A late tree takes SLVT buffers from the root down, one
+       depth at a time.
+     - the base's placement landed at 333.7 ps after the tree, and two
+       depths brought it to 322.5 ps, 326.3 ps once landed against 325.2 ps.
+       Clock check after routing: mean 304.7 ps against 308.4 ps, latest
+       sink 317.9 ps, a functional register (``runs/spares_base.rst``).
+   * - 22
+     - Five configurations cannot be signed off in one run within the
+       memory and a session.
+     - serious
+     - The release run of 1.3 rebuilds 1.0 to 1.2 with their DEFs compared
+       and signs off the two new configurations side by side at four jobs
+       each. The five-configuration ``make signoff`` is not made.
+     - the record runs of both new configurations ran side by side at four
+       jobs each. The release run of 1.3 has not been made yet.
+   * - 23
+     - A 60 ps setup margin on the CSR is neither enough nor reachable.
+     - serious
+     - No margin is kept in the base. The ECO plan reads the changed
+       endpoints' slack on the routed base and the spares are chosen from
+       it, and a miss that the spares cannot close stays listed.
+     - ECO plan (``runs/metal_eco_plan.rst``): ``commands[15:0]`` +136.2 ps
+       at SS on the base and +107.9 ps on the ECO, hold at FF +29.1 ps,
+       ``csr_rdata[9:8]`` nearly unchanged. The candidate mappings were not
+       each estimated, because the first met with that margin.
