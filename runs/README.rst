@@ -253,6 +253,60 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0 beside a stock block's markers
      - 19,508
      - 48,971
+   * - `Grade's clock slew traced to a leaf <grade_clock_slew.rst>`_
+     - routed (grade, rebuilt)
+     - as the record run
+     - as the record run
+     - as the record run
+     - as run 9
+     - as run 9
+     - 19,508
+     - 48,971
+   * - `Spare kinds by trial synthesis, and revision 1.2 as a patch on them <spare_kinds.rst>`_
+     - synthesis of the changes
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - 3.0 and 0.8 (the changes)
+     - 43 and 10 (the changes)
+   * - `Metal-only routing with every other net held, trials on the grade <metal_route.rst>`_
+     - routed (grade)
+     - not timed
+     - not timed
+     - not timed
+     - not recorded
+     - 0 router violations
+     - 19,508
+     - 48,971
+   * - `Base with spare cells, spare grid, late tree brought in <spares_base.rst>`_
+     - routed
+     - -97.8 at placement, 0.0 from the tree on (flow)
+     - -7,684.6 at placement, 0.0 routed
+     - +3.9 (flow)
+     - 903 overflow after the first incremental pass, rerouted
+     - 0 router violations
+     - 19,631
+     - 50,175 with 724 spares
+   * - `ECO plan of revision 1.2 <metal_eco_plan.rst>`_
+     - plan on the routed base
+     - +136.2 on ``commands[15:0]`` (flow)
+     - not recorded
+     - +27.4 at FF on ``commands[15:0]`` (flow)
+     - as the base
+     - as the base
+     - 19,631
+     - 50,175
+   * - `Metal-only ECO of revision 1.2 <metal_eco.rst>`_
+     - routed ECO
+     - +107.9 on ``commands[15:0]`` (flow)
+     - not recorded
+     - +29.1 at FF on ``commands[15:0]`` (flow)
+     - not recorded
+     - 0 router violations
+     - 19,631
+     - 50,175
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.
