@@ -319,3 +319,6 @@ placed standard cells without the taps and fill, or the synthesized cells before
 
 .. image:: grade_route.png
    :alt: routed 1.1 GHz grade in the same outline, with the signal wires on M2 to M7 over the bank row
+
+.. image:: spares_route.png
+   :alt: routed base with spare cells in the same outline, with the signal wires on M2 to M7 over the bank row
