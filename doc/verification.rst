@@ -910,3 +910,14 @@ Not covered
   clear that drops both refusals of its own cycle passes the bench, because
   it looks at the ports like a legal clear one cycle later (see Revision
   1.1). Only the unit proof of the CSR rejects it.
+- In the second draw of mutants on revision 1.2 (seed 2), mutant 104
+  (``~csr_bvalid`` stuck at 1 in ``u_csr.write_ready``) survives. No run
+  offers a new write while a write response waits with ``csr_bready``
+  low, so a lost response is never seen. The default draw passes, and no
+  test for that case has been written yet.
+- The spare check judges the placed base only. dont_touch on the spares is
+  set in the database, which a DEF does not carry, and is seen only in the
+  flow's log.
+- The floorplan check's chain rule follows buffers and inverter pairs but
+  not the odd inverter chains that repair leaves on routed layouts, so it
+  is run on placed designs only. Scan shift covers the routed chains.
