@@ -725,6 +725,21 @@ tool and its job are described in ``tools/``.
      - fails, ``csr_arready`` differs
      - 69 s
 
+Spare check
+-----------
+
+``scripts/check_spares.py`` judges the spare cells of the placed base of release 1.3 from its DEF and the
+kit's LEFs. It counts the spares by kind with their area and cell shares (at most 3% of the standard-cell
+area and 2% of the cells), requires every logic input on a tie net of its own cluster and every logic output
+open, every spare flop outside the bank channels, between a flop or ``scan_in`` and a flop or ``scan_out``
+on a chain, and clocked from the ``core_clk`` mux or its tree, and measures for every functional register
+the route to its two nearest clusters. The route is a maze on a 0.25 um grid over the core with every macro
+blocking, as M2 to M4 are blocked over the SRAMs, and the second-nearest cluster must lie within 30 um.
+``make spares-check-spares-bad`` breaks three copies of the placed DEF (a cluster moved 60 um, a spare flop
+cut from its chain, a spare input taken off its tie), and each must fail its rule. A missing file, a short
+section or an unknown master fails the check. On the base it passes with a worst route of 28.75 um
+(``runs/spares_base.rst``).
+
 Revision 1.1
 ------------
 
