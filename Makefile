@@ -100,6 +100,34 @@ scan-check: build/flow/final/ebro_xpe.def
 reset-check: build/flow/synth/ebro_xpe.v build/flow/final/ebro_xpe.v
 	tools/sim/reset_x_check.sh rtl rtl netlist build/flow/synth/ebro_xpe.v netlist build/flow/final/ebro_xpe.v
 
+# release 1.3: 1.0, 1.1 and the grade rebuilt to GDS with every stage's DEF compared with the released
+# ones, the base with spare cells and the metal-only ECO laid out with their views, the own checks on all
+# five, then the command on the two new configurations side by side at four jobs each. Five configurations
+# at once would outgrow the memory and the time of a session, so 1.0's, 1.1's and 1.2's sign-off stands
+# from their release runs.
+SPARES_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+
+.PHONY: spares-signoff
+spares-signoff: gds eco-gds grade-gds spares-handoff metal-handoff build/grade/design.json build/rev12/design.json
+	@mkdir -p build/signoff
+	@echo "spares-signoff: layouts and views built at $$(date -u +%T)"
+	status=0; \
+	$(MAKE) -k check-release-defs eco-check-release-def grade-check-defs spares-checks spares-check-spares-bad \
+		metal-checks metal-abstract || status=1; \
+	echo "spares-signoff: own checks ended at $$(date -u +%T)"; \
+	( $(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_FLAGS) --out build/signoff/spares \
+		> build/signoff/spares.log 2>&1; echo $$? > build/signoff/spares.status; \
+		echo "spares-signoff: base command ended at $$(date -u +%T)" ) & \
+	( $(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_FLAGS) --out build/signoff/metal_eco \
+		> build/signoff/metal_eco.log 2>&1; echo $$? > build/signoff/metal_eco.status; \
+		echo "spares-signoff: ECO command ended at $$(date -u +%T)" ) & \
+	wait; \
+	tail -1 build/signoff/spares.log; tail -1 build/signoff/metal_eco.log; \
+	[ "$$(cat build/signoff/spares.status)" = 0 ] || status=1; \
+	[ "$$(cat build/signoff/metal_eco.status)" = 0 ] || status=1; \
+	exit $$status
+
 # small pictures for the README
 runs/%_small.png: runs/%.png
 	convert $< -resize 480x -colors 64 $@
