@@ -559,7 +559,8 @@ Configuration registers
 32-bit data. ``csr_awready``, ``csr_wready`` and ``csr_arready`` are 0 while
 either the configuration or the core domain is in reset. A write takes its
 address and data together and answers one cycle later; a read answers one
-cycle after its address. Writes to read-only or unused addresses, and reads
+cycle after its address. ``csr_awready`` and ``csr_wready`` stay 0 while a
+write response waits for ``csr_bready``, so no response is lost. Writes to read-only or unused addresses, and reads
 of unused addresses, answer ``OKAY`` and have no effect (reads return 0).
 ``csr_wstrb`` and address bits 1:0 are ignored: every access is a full
 word. The port sees a core reset one ``cfg_clk`` edge late, so a ``COMMAND``

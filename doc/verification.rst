@@ -873,6 +873,12 @@ A hold term one count off (``tests/cases/rev12_commands_wraps.patch``), with whi
 is a fault of the configuration that must fail the bench. ``make rev12-bench-case`` runs it on the ``csr``
 run, which fails with ``register 00c reads 00000001, expected 0000ffff``.
 
+The ``csr`` run of revision 1.2 also offers a second ``CONTROL`` write while the response to the first
+waits with ``csr_bready`` low. The write must stay untaken until that response is accepted, both responses
+must arrive in order, and both writes must take effect. It costs 44 core cycles. A copy with mutant 104 of
+the seed-2 draw made by hand (``~csr_bvalid`` in ``u_csr.write_ready`` replaced by 1) fails it with
+``CONTROL write taken while the previous write response waited``.
+
 Neither draw of the sign-off's mutant check put a mutant in the hold logic of ``COMMANDS`` or in the
 ``ID`` value. The default draw caught 29 of 30 and 19 of 20, and its two survivors are mutants 7 and 98
 (see Mutants). A second draw (seed 2) passed exactly at the bars, with 26 of 30 and 14 of 20 caught, and
@@ -926,10 +932,11 @@ Not covered
   it looks at the ports like a legal clear one cycle later (see Revision
   1.1). Only the unit proof of the CSR rejects it.
 - In the second draw of mutants on revision 1.2 (seed 2), mutant 104
-  (``~csr_bvalid`` stuck at 1 in ``u_csr.write_ready``) survives. No run
-  offers a new write while a write response waits with ``csr_bready``
-  low, so a lost response is never seen. The default draw passes, and no
-  test for that case has been written yet.
+  (``~csr_bvalid`` stuck at 1 in ``u_csr.write_ready``) survived, because
+  no run offered a new write while a write response waited with
+  ``csr_bready`` low. The ``csr`` run of revision 1.2 now does (see
+  Revision 1.2), and a copy with the mutant made by hand fails it. The
+  seed-2 draw has not been run again on the new bench.
 - The spare check judges the placed base only. dont_touch on the spares is
   set in the database, which a DEF does not carry, and is seen only in the
   flow's log.

@@ -9,7 +9,17 @@
  
    localparam int ORDER_SEQUENTIAL = 0;
    localparam int ORDER_BANK_MAJOR = 1;
-@@ -1908,6 +1908,7 @@
+@@ -1823,6 +1823,9 @@
+     wait_port_idle(1);
+     repeat (20) @(negedge core_clk);
+ 
++    phase = "write offered while a write response waits";
++    write_behind_response();
++
+     phase = "two refused beats in one cycle count twice";
+     push_refused(0, reloc_b, 100, CODE_OTHER_PORT);
+     push_refused(1, host_a, 200, CODE_OTHER_PORT);
+@@ -1908,6 +1911,7 @@
      check_register(REG_COMMANDS, 32'd1);
  
      test_error_saturation();
@@ -17,7 +27,7 @@
    endtask
  
    // each port sends beats of the stripe that the other port holds
-@@ -2051,6 +2052,111 @@
+@@ -2051,6 +2055,180 @@
      check_register(REG_COMMANDS, 32'(1 + clears));
    endtask
  
@@ -126,10 +136,79 @@
 +    check_register(REG_COMMANDS, 32'd1);
 +  endtask
 +
++  // a second CONTROL write is offered while the response to the first waits with bready low. The port answers
++  // a write one cycle after taking it, so it must leave the second write untaken until that response is
++  // accepted, or one of the two responses is lost.
++  task automatic write_behind_response();
++    int taken;
++    int answered;
++
++    // first write, response held
++    @(negedge cfg_clk);
++    csr_awaddr = REG_CONTROL;
++    csr_wdata = 32'h1;
++    csr_wstrb = 4'hf;
++    csr_awvalid = 1'b1;
++    csr_wvalid = 1'b1;
++    while (csr_awready !== 1'b1) @(negedge cfg_clk);
++    @(negedge cfg_clk);
++    csr_awvalid = 1'b0;
++    csr_wvalid = 1'b0;
++    csr_awaddr = 12'(rng_csr.next());
++    csr_wdata = 32'(rng_csr.next());
++    if (csr_bvalid !== 1'b1) fail("no response the cycle after a CONTROL write");
++    check_register(REG_CONTROL, 32'h1);
++
++    // second write offered behind it
++    @(negedge cfg_clk);
++    csr_awaddr = REG_CONTROL;
++    csr_wdata = 32'h3;
++    csr_awvalid = 1'b1;
++    csr_wvalid = 1'b1;
++    taken = 0;
++    for (int cycle = 0; cycle < 8 && taken == 0; cycle++) begin
++      @(negedge cfg_clk);
++      if (csr_bvalid !== 1'b1) fail("write response withdrawn while bready was low");
++      if (csr_awready === 1'b1) begin
++        fail("CONTROL write taken while the previous write response waited");
++        taken = 1;
++        @(negedge cfg_clk);
++        csr_awvalid = 1'b0;
++        csr_wvalid = 1'b0;
++      end
++    end
++
++    // both responses, the second after its own write
++    csr_bready = 1'b1;
++    answered = 0;
++    for (int cycle = 0; cycle < 20 && answered < 2; cycle++) begin
++      if (csr_bvalid === 1'b1) begin
++        if (answered == 1 && taken == 0) fail("second write response before the second write");
++        answered++;
++      end
++      if (csr_awvalid && csr_awready === 1'b1) begin
++        if (csr_wready !== 1'b1) fail("CONTROL address taken without its data");
++        taken = 1;
++      end
++      @(negedge cfg_clk);
++      if (taken == 1) begin
++        csr_awvalid = 1'b0;
++        csr_wvalid = 1'b0;
++      end
++    end
++    csr_bready = 1'b0;
++    csr_awaddr = 12'(rng_csr.next());
++    csr_wdata = 32'(rng_csr.next());
++    if (taken == 0) fail("second CONTROL write not taken after the first response");
++    if (answered != 2) fail($sformatf("%0d of two CONTROL writes answered", answered));
++    @(negedge core_clk);
++    check_register(REG_CONTROL, 32'h3);
++  endtask
++
    // read-return pass-through across resets
    task automatic test_readret();
      int host_a;
-@@ -2380,7 +2486,7 @@
+@@ -2380,7 +2558,7 @@
        "core_reset": limit = 60000;
        "cfg_reset": limit = 60000;
        "nand_reset": limit = 80000;
