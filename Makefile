@@ -113,7 +113,7 @@ spares-signoff: gds eco-gds grade-gds spares-handoff metal-handoff build/grade/d
 	@mkdir -p build/signoff
 	@echo "spares-signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \
-	$(MAKE) -k check-release-defs eco-check-release-def grade-check-defs spares-checks spares-check-spares-bad \
+	$(MAKE) -k check-release-defs eco-check-release-def grade-check-defs spares-check-defs spares-checks spares-check-spares-bad \
 		metal-checks metal-abstract || status=1; \
 	echo "spares-signoff: own checks ended at $$(date -u +%T)"; \
 	( $(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_FLAGS) --out build/signoff/spares \

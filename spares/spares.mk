@@ -73,3 +73,8 @@ spares-early: spares-place build/grade/design.json
 runs/spares_route.png: $(SPARES_ROOT)/build/flow/final/ebro_xpe.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LAYERS=routed QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
 		> build/spares/picture.log 2>&1
+
+# the rebuilt base and ECO against the layouts of their record runs
+.PHONY: spares-check-defs
+spares-check-defs: spares-final build/metal_eco/final/ebro_xpe.def
+	grep -v '^#' runs/spares-defs.md5 | md5sum -c -
