@@ -1,6 +1,71 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 gives the 1.1 GHz grade an ECO reserve and uses it. The grade is laid out again from revision
+1.1's netlist as synthesized for 1.0 with 724 spare cells in 62 clusters (configuration
+``ebro_xpe_spares``), and revision 1.2 is made on that routed database as a metal-only ECO (configuration
+``ebro_xpe_metal_eco``). Both keep the grade's outline, pins, clocks and constraints and sign off against
+the grade's locked limits, and both abstracts equal 1.1's. Releases 1.0, 1.1 and 1.2 stay as released and
+still rebuild with every stage's DEF equal to the released ones.
+
+Revision 1.2 differs from 1.1 in two registers. ``COMMANDS`` holds at 0xFFFF until a core reset, and ``ID``
+reads 0x5845_0240. Its RTL and bench changes are patches in ``eco/`` applied after revision 1.1's.
+
+The spare cells, their kinds, places and connections are given in the specification (Spare cells). The
+ECO bound the ten gates of the change to spares of two clusters in the west column's CSR rows, routed the
+34 nets whose pins change on M2 to M4 with every other net's wiring held, and changed the masks of M1 to M4
+and V1 to V3 alone (``runs/metal_eco_plan.rst``, ``runs/metal_eco.rst``). The base and ECO layouts, their
+own checks and the run records are of commit ``7dcc2e3`` for the base and ``d770d29`` for the ECO.
+
+Status
+~~~~~~
+
+Release 1.3 is in progress and has no tag. Its layouts were built and checked in the working build, and
+the record runs of both configurations ran side by side at four jobs each (``signoff run
+signoff/ebro_xpe_spares.toml -j 4 --record`` and the same for ``ebro_xpe_metal_eco``):
+
+.. code-block:: text
+
+   SIGNOFF PASS ebro_xpe_spares: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ebro_xpe_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The base's run took about 84 min and the ECO's about 94 min, and both wrote their 16 figures to ``runs/signoff.csv``.
+The ECO's frozen check found no change of base layers, placement, clock tree, pins, pin order, outline or
+ports and none on V4 and M5 up, its goals held (0 cells added, removed, moved or resized, 34 nets rerouted),
+and its three faults were caught: a cell added and a held M5 wire moved by the frozen check, and a hold
+term one count off by the ``csr`` run. Every own check passed on both layouts, and 1.0, 1.1 and the grade
+were rebuilt with every stage's DEF equal to their released or recorded ones.
+
+The release run (``make spares-signoff SIGNOFF_FLAGS=--release`` from a clean checkout with the build folder
+empty) has not been made. A ``make signoff`` of all five configurations is not made, because two
+configurations at seven jobs already exceeded the memory and ten one-thread constraint audits would not end
+within a session. The release run therefore rebuilds 1.0, 1.1 and 1.2 with their DEFs compared and signs
+off the two new configurations alone.
+
+Limitations
+~~~~~~~~~~~
+
+- The base's hold slack at FF is +3.1 ps, on the scan hop into ``g_port[1].u_ingress.beat_tag[21]``.
+- The spares were bound by the shortest connections, and no other mapping was estimated, because the first
+  met with +107.9 ps of setup at SS on ``COMMANDS``.
+- The ECO's goals were written into its configuration after the first run of its stage, from the count of
+  34 nets that the netlist trial of the patch had given, and before its first sign-off.
+- The spare check judges the placed base only, and the spares' dont_touch is seen only in the flow's log.
+- The floorplan check judges placed designs only, since its chain rule does not follow the odd inverter
+  chains of repair on routed layouts.
+- After the record runs, revision 1.2's ``csr`` run gained a write offered while a write response waits,
+  which kills mutant 104 of the first seed-2 draw. The function checks passed again on it (lock, design,
+  bench, coverage, mutants). The seed-2 draw on the new bench passed at the bars (26 of 30 and 15 of 20
+  caught) and left nine survivors without a test: ``~csr_rvalid`` stuck at 1 in ``u_csr.read_ready``,
+  ``~kept_below`` in ``u_release_if``, ``test_mode`` of the ``cfg_clk`` mux, one scoreboard group bit,
+  ``u_slot_table.drain_slot`` and ``&waiting`` in its pick, the ingress ``closed`` and ``slot_hit`` terms,
+  and the scoreboard's ``line_hit`` match, besides mutant 98.
+- The spare flops are 38, fewer than the plan's estimate of about 60, because only clusters near functional
+  registers hold one.
+
 Release 1.2
 -----------
 

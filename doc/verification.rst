@@ -936,7 +936,10 @@ Not covered
   no run offered a new write while a write response waited with
   ``csr_bready`` low. The ``csr`` run of revision 1.2 now does (see
   Revision 1.2), and a copy with the mutant made by hand fails it. The
-  seed-2 draw has not been run again on the new bench.
+  seed-2 draw on the new bench passed at the bars (26 of 30, 15 of 20)
+  with nine survivors that no test answers yet, among them ``~csr_rvalid``
+  stuck at 1 in ``u_csr.read_ready``, the read-side twin of mutant 104,
+  and terms of the scoreboard, slot table, ingress and release units.
 - The spare check judges the placed base only. dont_touch on the spares is
   set in the database, which a DEF does not carry, and is seen only in the
   flow's log.

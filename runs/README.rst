@@ -287,7 +287,7 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - +3.9 (flow)
      - 903 overflow after the first incremental pass, rerouted
      - 0 router violations
-     - 19,631
+     - 19,483
      - 50,175 with 724 spares
    * - `ECO plan of revision 1.2 <metal_eco_plan.rst>`_
      - plan on the routed base
@@ -296,7 +296,7 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - +27.4 at FF on ``commands[15:0]`` (flow)
      - as the base
      - as the base
-     - 19,631
+     - 19,483
      - 50,175
    * - `Metal-only ECO of revision 1.2 <metal_eco.rst>`_
      - routed ECO
@@ -305,7 +305,25 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - +29.1 at FF on ``commands[15:0]`` (flow)
      - not recorded
      - 0 router violations
-     - 19,631
+     - 19,483
+     - 50,175
+   * - `Base with spare cells, record run, SIGNOFF PASS <spares_base.rst>`_
+     - sign-off
+     - +51.5
+     - 0.0
+     - +3.1
+     - as the base
+     - 0 beside a stock block's markers
+     - 19,483
+     - 50,175
+   * - `Metal-only ECO of revision 1.2, record run, SIGNOFF PASS <metal_eco.rst>`_
+     - sign-off
+     - +51.5
+     - 0.0
+     - +3.1
+     - as the base
+     - 0 beside a stock block's markers
+     - 19,483
      - 50,175
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are

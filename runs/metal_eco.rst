@@ -91,3 +91,23 @@ with the hints of revision 1.1's synthesis (``no relation between the registers 
 Not run on the ECO: the floorplan check, whose chain tracer follows buffers and inverter pairs but not the
 odd inverter chains that repair leaves on routed layouts (it fails the same way on the grade's routed
 layout), and the spare check, whose rule that every spare output is open does not hold for used spares.
+
+Sign-off
+--------
+
+The record run (``signoff run signoff/ebro_xpe_metal_eco.toml -j 4 --record``, beside the base's at four
+jobs, about 94 min) passed and wrote the ECO's 16 figures to ``runs/signoff.csv``. Its least setup slack at
+SS, +51.5 ps, lies on a path outside the change, so every changed endpoint has at least that.
+
+.. code-block:: text
+
+   PASS  frozen       19 of 19 items passed, 166 s
+   PASS  goals        9 of 9 items passed, 0 s
+   pass rev12_commands_wraps | caught by bench:run/test=csr: BENCH FAIL, after: ERROR cycle 534878: register 00c reads 00000001, expected 0000ffff
+   pass held_wire_moved | caught by frozen:layer/M5: 1 changes: _00002_ (wire new at 11.532 117.084)
+   pass cell_added | caught by frozen:base_layers: 1 changes: eco_fault_buffer (BUFx2_ASAP7_75t_R new at 8.1 137.97 MX)
+   SIGNOFF PASS ebro_xpe_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The figures of the goals were 0 cells added, removed, moved and resized and 34 nets rerouted. The fault
+copies of the project leave out built files over 1 MB unless a fault names them, and each fault above was
+caught by the rule it was made for, not by a missing file.

@@ -47,3 +47,35 @@ ebro_xpe_eco,setup_slack_ns,0.019525
 ebro_xpe_eco,synth_cells,37816
 ebro_xpe_eco,timed_endpoints,47844
 ebro_xpe_eco,wire_length_um,723372
+ebro_xpe_metal_eco,bench_page_cycles,1024
+ebro_xpe_metal_eco,bench_stripe_change_cycles,5674
+ebro_xpe_metal_eco,cell_area_um2,7778.59
+ebro_xpe_metal_eco,core_area_um2,33966.2
+ebro_xpe_metal_eco,die_area_um2,34783.8
+ebro_xpe_metal_eco,die_aspect,1.5
+ebro_xpe_metal_eco,excepted_endpoints,112
+ebro_xpe_metal_eco,exceptions,16
+ebro_xpe_metal_eco,hold_slack_ns,0.00306
+ebro_xpe_metal_eco,max_delays_ns,3.909
+ebro_xpe_metal_eco,period_ns,0.909
+ebro_xpe_metal_eco,power_mw,76.5868
+ebro_xpe_metal_eco,setup_slack_ns,0.051531
+ebro_xpe_metal_eco,synth_cells,37706
+ebro_xpe_metal_eco,timed_endpoints,47920
+ebro_xpe_metal_eco,wire_length_um,630386
+ebro_xpe_spares,bench_page_cycles,1024
+ebro_xpe_spares,bench_stripe_change_cycles,5674
+ebro_xpe_spares,cell_area_um2,7778.59
+ebro_xpe_spares,core_area_um2,33966.2
+ebro_xpe_spares,die_area_um2,34783.8
+ebro_xpe_spares,die_aspect,1.5
+ebro_xpe_spares,excepted_endpoints,112
+ebro_xpe_spares,exceptions,16
+ebro_xpe_spares,hold_slack_ns,0.00306
+ebro_xpe_spares,max_delays_ns,3.909
+ebro_xpe_spares,period_ns,0.909
+ebro_xpe_spares,power_mw,76.5865
+ebro_xpe_spares,setup_slack_ns,0.051547
+ebro_xpe_spares,synth_cells,37816
+ebro_xpe_spares,timed_endpoints,47920
+ebro_xpe_spares,wire_length_um,630188

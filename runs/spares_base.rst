@@ -143,3 +143,22 @@ routed netlist proves equivalent to revision 1.1's RTL.
 
 Not done: the spare check is run on the placed design only, and dont_touch, which a DEF does not carry, is
 seen only in the flow's log (``cts: 724 cells held after the tree``).
+
+Sign-off
+--------
+
+The record run (``signoff run signoff/ebro_xpe_spares.toml -j 4 --record``, beside the ECO's at four jobs,
+about 84 min) passed and wrote the base's 16 figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   pass setup/func/SS | 0.051547 ns (at least 0), g_port[1].u_ingress.err_event$_DFF_P_/QN to u_csr.stripe_errors[1]$_DFF_P_/D
+   pass hold/func/FF | 0.00306 ns (at least 0), g_port[1].u_queue.g_entry[5].stripe[10]$_DFF_P_/QN to g_port[1].u_ingress.beat_tag[21]$_DFFE_PP_/SI
+   pass port_skew/func/SS/core_clk | 0.012122 ns (at most 0.04545)
+   pass slew/func/TT | 45.649 ps (at most 60), u_flush.entry_data[315]$_DFF_P_/CLK; 0 of 10998 pins over
+   pass drop/VDD | 0.93571 % (at most 3), 6.55 mV
+   pass total | 76.59 mW on the run test=workload, mode func, corner TT
+   SIGNOFF PASS ebro_xpe_spares: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The hold slack at FF, +3.1 ps on a scan hop, is the least margin of the run. The clock slew at TT is
+45.6 ps, against 53.9 ps on the grade's layout.
