@@ -37,7 +37,9 @@ The ECO's frozen check found no change of base layers, placement, clock tree, pi
 ports and none on V4 and M5 up, its goals held (0 cells added, removed, moved or resized, 34 nets rerouted),
 and its three faults were caught: a cell added and a held M5 wire moved by the frozen check, and a hold
 term one count off by the ``csr`` run. Every own check passed on both layouts, and 1.0, 1.1 and the grade
-were rebuilt with every stage's DEF equal to their released or recorded ones.
+were rebuilt with every stage's DEF equal to their released or recorded ones. A clean clone of commit
+``331a790``, with an empty build folder, laid out the base and the ECO again with every stage's DEF equal to
+the recorded ones (``make spares-check-defs`` against ``runs/spares-defs.md5``, 7 min at eight threads).
 
 The release run (``make spares-signoff SIGNOFF_FLAGS=--release`` from a clean checkout with the build folder
 empty) has not been made. A ``make signoff`` of all five configurations is not made, because two
