@@ -560,7 +560,9 @@ Configuration registers
 either the configuration or the core domain is in reset. A write takes its
 address and data together and answers one cycle later; a read answers one
 cycle after its address. ``csr_awready`` and ``csr_wready`` stay 0 while a
-write response waits for ``csr_bready``, so no response is lost. Writes to read-only or unused addresses, and reads
+write response waits for ``csr_bready``, and ``csr_arready`` stays 0 while a
+read response waits for ``csr_rready``, with ``csr_rdata`` held until that
+response is accepted, so no response is lost. Writes to read-only or unused addresses, and reads
 of unused addresses, answer ``OKAY`` and have no effect (reads return 0).
 ``csr_wstrb`` and address bits 1:0 are ignored: every access is a full
 word. The port sees a core reset one ``cfg_clk`` edge late, so a ``COMMAND``

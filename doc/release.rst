@@ -58,13 +58,13 @@ Limitations
 - The spare check judges the placed base only, and the spares' dont_touch is seen only in the flow's log.
 - The floorplan check judges placed designs only, since its chain rule does not follow the odd inverter
   chains of repair on routed layouts.
-- After the record runs, revision 1.2's ``csr`` run gained a write offered while a write response waits,
-  which kills mutant 104 of the first seed-2 draw. The function checks passed again on it (lock, design,
-  bench, coverage, mutants). The seed-2 draw on the new bench passed at the bars (26 of 30 and 15 of 20
-  caught) and left nine survivors without a test: ``~csr_rvalid`` stuck at 1 in ``u_csr.read_ready``,
+- After the record runs, revision 1.2's ``csr`` run gained a write and a read each offered while the
+  previous response waits, which kill mutant 104 of the first seed-2 draw and the read-side mutant of the
+  second. The function checks passed again on it (lock, design, bench, coverage, mutants). The seed-2 draw
+  on the final bench passed (27 of 30 and 15 of 20 caught) and left eight survivors without a test:
   ``~kept_below`` in ``u_release_if``, ``test_mode`` of the ``cfg_clk`` mux, one scoreboard group bit,
   ``u_slot_table.drain_slot`` and ``&waiting`` in its pick, the ingress ``closed`` and ``slot_hit`` terms,
-  and the scoreboard's ``line_hit`` match, besides mutant 98.
+  and the scoreboard's ``line_hit`` match.
 - The spare flops are 38, fewer than the plan's estimate of about 60, because only clusters near functional
   registers hold one.
 

@@ -879,6 +879,12 @@ must arrive in order, and both writes must take effect. It costs 44 core cycles.
 the seed-2 draw made by hand (``~csr_bvalid`` in ``u_csr.write_ready`` replaced by 1) fails it with
 ``CONTROL write taken while the previous write response waited``.
 
+In the same way it offers a ``CONTROL`` read while the response to an ``ID`` read waits with ``csr_rready``
+low. The read must stay untaken and ``csr_rdata`` unchanged until the response is accepted, and both
+responses must arrive in order with their values, at a cost of 22 core cycles. A copy with ``~csr_rvalid``
+in the read ready replaced by 1 fails it with ``CONTROL read taken while the previous read response
+waited``.
+
 Neither draw of the sign-off's mutant check put a mutant in the hold logic of ``COMMANDS`` or in the
 ``ID`` value. The default draw caught 29 of 30 and 19 of 20, and its two survivors are mutants 7 and 98
 (see Mutants). A second draw (seed 2) passed exactly at the bars, with 26 of 30 and 14 of 20 caught, and
@@ -935,11 +941,13 @@ Not covered
   (``~csr_bvalid`` stuck at 1 in ``u_csr.write_ready``) survived, because
   no run offered a new write while a write response waited with
   ``csr_bready`` low. The ``csr`` run of revision 1.2 now does (see
-  Revision 1.2), and a copy with the mutant made by hand fails it. The
-  seed-2 draw on the new bench passed at the bars (26 of 30, 15 of 20)
-  with nine survivors that no test answers yet, among them ``~csr_rvalid``
-  stuck at 1 in ``u_csr.read_ready``, the read-side twin of mutant 104,
-  and terms of the scoreboard, slot table, ingress and release units.
+  Revision 1.2), and a copy with the mutant made by hand fails it. A
+  seed-2 draw on that bench left ``~csr_rvalid`` stuck at 1 in the read
+  ready, the read-side twin, and the ``csr`` run now also offers a read
+  while a read response waits. The seed-2 draw on the final bench passed
+  (27 of 30, 15 of 20) with eight survivors that no test answers yet, in
+  the release unit, the ``cfg_clk`` mux's test mode, the scoreboard, the
+  slot table and the ingress units.
 - The spare check judges the placed base only. dont_touch on the spares is
   set in the database, which a DEF does not carry, and is seen only in the
   flow's log.

@@ -9,17 +9,20 @@
  
    localparam int ORDER_SEQUENTIAL = 0;
    localparam int ORDER_BANK_MAJOR = 1;
-@@ -1823,6 +1823,9 @@
+@@ -1823,6 +1823,12 @@
      wait_port_idle(1);
      repeat (20) @(negedge core_clk);
  
 +    phase = "write offered while a write response waits";
 +    write_behind_response();
 +
++    phase = "read offered while a read response waits";
++    read_behind_response();
++
      phase = "two refused beats in one cycle count twice";
      push_refused(0, reloc_b, 100, CODE_OTHER_PORT);
      push_refused(1, host_a, 200, CODE_OTHER_PORT);
-@@ -1908,6 +1911,7 @@
+@@ -1908,6 +1914,7 @@
      check_register(REG_COMMANDS, 32'd1);
  
      test_error_saturation();
@@ -27,7 +30,7 @@
    endtask
  
    // each port sends beats of the stripe that the other port holds
-@@ -2051,6 +2055,180 @@
+@@ -2051,6 +2058,236 @@
      check_register(REG_COMMANDS, 32'(1 + clears));
    endtask
  
@@ -205,10 +208,66 @@
 +    check_register(REG_CONTROL, 32'h3);
 +  endtask
 +
++  // a CONTROL read is offered while the response to an ID read waits with rready low. The port answers a read
++  // one cycle after taking it and holds one response, so it must leave the second read untaken until the first
++  // response is accepted, or the ID value is overwritten.
++  task automatic read_behind_response();
++    bit [31:0] identity;
++    bit [31:0] expected;
++    int taken;
++    int answered;
++
++    // first read, response held
++    identity = {16'h5845, ID_VERSION, word_lines[7:0]};
++    @(negedge cfg_clk);
++    csr_araddr = REG_ID;
++    csr_arvalid = 1'b1;
++    while (csr_arready !== 1'b1) @(negedge cfg_clk);
++    @(negedge cfg_clk);
++    if (csr_rvalid !== 1'b1) fail("no response the cycle after an ID read");
++
++    // second read offered at once behind it
++    csr_araddr = REG_CONTROL;
++    taken = 0;
++    for (int cycle = 0; cycle < 4 && taken == 0; cycle++) begin
++      if (csr_rvalid !== 1'b1) fail("read response withdrawn while rready was low");
++      if (csr_rdata !== identity) fail($sformatf("waiting ID response changed to %h", csr_rdata));
++      if (csr_arready === 1'b1) begin
++        fail("CONTROL read taken while the previous read response waited");
++        taken = 1;
++      end
++      @(negedge cfg_clk);
++      if (taken == 1) csr_arvalid = 1'b0;
++    end
++
++    // both responses in order, the second after its own read
++    csr_rready = 1'b1;
++    answered = 0;
++    for (int cycle = 0; cycle < 10 && answered < 2; cycle++) begin
++      if (csr_rvalid === 1'b1) begin
++        expected = answered == 0 ? identity : 32'h3;
++        if (answered == 1 && taken == 0) fail("second read response before the second read");
++        if (csr_rdata !== expected)
++          fail($sformatf("read response %0d is %h, expected %h", answered + 1, csr_rdata, expected));
++        answered++;
++      end
++      if (csr_arvalid && csr_arready === 1'b1) taken = 1;
++      @(negedge cfg_clk);
++      if (taken == 1) begin
++        csr_arvalid = 1'b0;
++        csr_araddr = 12'(rng_csr.next());
++      end
++    end
++    csr_rready = 1'b0;
++    if (taken == 0) fail("second read not taken after the first response");
++    if (answered != 2) fail($sformatf("%0d of two reads answered", answered));
++    @(negedge core_clk);
++  endtask
++
    // read-return pass-through across resets
    task automatic test_readret();
      int host_a;
-@@ -2380,7 +2558,7 @@
+@@ -2380,7 +2617,7 @@
        "core_reset": limit = 60000;
        "cfg_reset": limit = 60000;
        "nand_reset": limit = 80000;
