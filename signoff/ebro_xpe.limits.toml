@@ -1,7 +1,7 @@
 # Ebro-XPE: limits of the specification, flat block on ASAP7
 kind = "block"
 kit = "asap7"
-cells = 100000                   # ceiling: twice the estimate of 50,000 placed cells
+cells = 50000                    # the specification's estimate of placed cells
 
 [limits]
 ir_drop_pct = 3

@@ -69,7 +69,23 @@ reason = "every AXI4-Lite access answers OKAY, and status record bits 18:10 are 
 
 [[allow]]
 what = "unread_input"
-names = ["csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata", "csr_wstrb", "sched_cmd_data"]
+names = [
+    "csr_awaddr[0]", "csr_awaddr[1]", "csr_araddr[0]", "csr_araddr[1]", "csr_wdata[2]", "csr_wdata[3]",
+    "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[8]", "csr_wdata[9]",
+    "csr_wdata[10]", "csr_wdata[11]", "csr_wdata[12]", "csr_wdata[13]", "csr_wdata[14]", "csr_wdata[15]",
+    "csr_wdata[16]", "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]",
+    "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]", "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]",
+    "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]", "csr_wstrb", "sched_cmd_data[0]",
+    "sched_cmd_data[1]", "sched_cmd_data[2]", "sched_cmd_data[3]", "sched_cmd_data[4]",
+    "sched_cmd_data[5]", "sched_cmd_data[6]", "sched_cmd_data[7]", "sched_cmd_data[8]",
+    "sched_cmd_data[9]", "sched_cmd_data[10]", "sched_cmd_data[11]", "sched_cmd_data[12]",
+    "sched_cmd_data[13]", "sched_cmd_data[14]", "sched_cmd_data[15]", "sched_cmd_data[16]",
+    "sched_cmd_data[17]", "sched_cmd_data[18]", "sched_cmd_data[19]", "sched_cmd_data[20]",
+    "sched_cmd_data[21]", "sched_cmd_data[22]", "sched_cmd_data[23]", "sched_cmd_data[24]",
+    "sched_cmd_data[25]", "sched_cmd_data[26]", "sched_cmd_data[27]", "sched_cmd_data[28]",
+    "sched_cmd_data[29]", "sched_cmd_data[30]", "sched_cmd_data[31]", "sched_cmd_data[32]",
+    "sched_cmd_data[33]", "sched_cmd_data[34]", "sched_cmd_data[35]", "sched_cmd_data[36]",
+]
 reason = "registers are whole words, only bits 1:0 of a write are defined, and command bits 36:0 are reserved"
 
 # revision 1.1 is an ECO on the routed database of 1.0, which the build makes from the frozen sources
