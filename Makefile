@@ -11,16 +11,17 @@ include flow/handoff.mk
 include tb/formal/formal.mk
 include eco/eco.mk
 include eco/rev12.mk
+include eco/rev13.mk
 include grade/grade.mk
 include spares/spares.mk
-include eco/metal_eco.mk
 
 .PHONY: ci bench mutants early check-floorplan signoff
 
 # what CI runs on every landing. The unit proofs also run on the units of 1.1, which the grade shares, the
-# layouts of 1.0 and of the grade run side by side, at seven threads each, and then the spare-cell base
-# through placement with its spare check.
-ci: bench eco-bench grade-bench-ci rev12-bench-ci rev12-bench-case bench-cases proofs proofs-bad eco-proofs ci-layouts
+# layouts of 1.0 and of the grade run side by side, at seven threads each, and then revision 1.3's layout
+# with spare cells through placement with its spare check.
+ci: bench eco-bench grade-bench-ci rev12-bench-ci rev12-bench-case rev13-bench-ci rev13-bench-case bench-cases proofs proofs-bad \
+	eco-proofs ci-layouts
 
 .PHONY: ci-layouts
 ci-layouts: build/eco/synth/ebro_xpe.v
@@ -100,32 +101,23 @@ scan-check: build/flow/final/ebro_xpe.def
 reset-check: build/flow/synth/ebro_xpe.v build/flow/final/ebro_xpe.v
 	tools/sim/reset_x_check.sh rtl rtl netlist build/flow/synth/ebro_xpe.v netlist build/flow/final/ebro_xpe.v
 
-# release 1.3: 1.0, 1.1 and the grade rebuilt to GDS with every stage's DEF compared with the released
-# ones, the base with spare cells and the metal-only ECO laid out with their views, the own checks on all
-# five, then the command on the two new configurations side by side at four jobs each. Five configurations
-# at once would outgrow the memory and the time of a session, so 1.0's, 1.1's and 1.2's sign-off stands
-# from their release runs.
-SPARES_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-METAL_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
+# revision 1.3: its layout with spare cells to GDS and hand-off views, beside 1.1's views for the abstract
+# check, the own checks on the layout, then the command on revision 1.3's configuration. The metal-only ECO of
+# revision 1.2 on the earlier spare-cell base is not part of the build (see the README).
+REV13_SIGNOFF_JOBS ?= 8
+REV13_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: spares-signoff
-spares-signoff: gds eco-gds grade-gds spares-handoff metal-handoff build/grade/design.json build/rev12/design.json
+.PHONY: rev13-signoff
+rev13-signoff: spares-handoff eco-handoff build/rev13/design.json
 	@mkdir -p build/signoff
-	@echo "spares-signoff: layouts and views built at $$(date -u +%T)"
+	@echo "rev13-signoff: layouts and views built at $$(date -u +%T)"
 	status=0; \
-	$(MAKE) -k check-release-defs eco-check-release-def grade-check-defs spares-check-defs spares-checks spares-check-spares-bad \
-		metal-checks metal-abstract || status=1; \
-	echo "spares-signoff: own checks ended at $$(date -u +%T)"; \
-	( $(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SPARES_SIGNOFF_FLAGS) --out build/signoff/spares \
-		> build/signoff/spares.log 2>&1; echo $$? > build/signoff/spares.status; \
-		echo "spares-signoff: base command ended at $$(date -u +%T)" ) & \
-	( $(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(METAL_SIGNOFF_FLAGS) --out build/signoff/metal_eco \
-		> build/signoff/metal_eco.log 2>&1; echo $$? > build/signoff/metal_eco.status; \
-		echo "spares-signoff: ECO command ended at $$(date -u +%T)" ) & \
-	wait; \
-	tail -1 build/signoff/spares.log; tail -1 build/signoff/metal_eco.log; \
-	[ "$$(cat build/signoff/spares.status)" = 0 ] || status=1; \
-	[ "$$(cat build/signoff/metal_eco.status)" = 0 ] || status=1; \
+	$(MAKE) -k spares-check-defs spares-checks spares-check-spares-bad rev13-bench-case || status=1; \
+	echo "rev13-signoff: own checks ended at $$(date -u +%T)"; \
+	$(SIGNOFF) run $(REV13_CONFIG) -j $(REV13_SIGNOFF_JOBS) $(REV13_SIGNOFF_FLAGS) --out build/signoff/rev13 \
+		> build/signoff/rev13.log 2>&1 || status=1; \
+	echo "rev13-signoff: command ended at $$(date -u +%T)"; \
+	tail -1 build/signoff/rev13.log; \
 	exit $$status
 
 # small pictures for the README

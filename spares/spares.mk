@@ -1,7 +1,7 @@
-# release 1.3's base layout: the 1.1 GHz grade laid out again from revision 1.1 as synthesized for 1.0, with
-# spare cells inserted after global placement
-SPARES_CONFIG := signoff/ebro_xpe_spares.toml
-SPARES_ROOT := build/spares/root
+# the layout of revision 1.3: the 1.1 GHz grade's flow on revision 1.3 as synthesized for 1.0, with spare cells
+# inserted after global placement
+SPARES_CONFIG := $(REV13_CONFIG)
+SPARES_ROOT := build/rev13/root
 SPARES_THREADS ?= $(TOOL_THREADS)
 SPARES_STAGES := floorplan pins grid scan global place cts route eco final
 
@@ -9,8 +9,8 @@ SPARES_MAKE = $(MAKE) --no-print-directory -C $(SPARES_ROOT) -f $(CURDIR)/spares
 	TOOL_THREADS=$(SPARES_THREADS)
 
 .PHONY: spares-root $(addprefix spares-,$(SPARES_STAGES))
-spares-root: build/eco/synth/ebro_xpe.v
-	@spares/root.sh $(SPARES_ROOT) build/eco/synth/ebro_xpe.v
+spares-root: build/rev13/synth/ebro_xpe.v
+	@spares/root.sh $(SPARES_ROOT) build/rev13/synth/ebro_xpe.v
 
 $(addprefix spares-,$(SPARES_STAGES)): spares-%: spares-root
 	$(SPARES_MAKE) $*
@@ -45,11 +45,11 @@ spares-scan-check: spares-final
 	cd $(SPARES_ROOT) && SCAN_CHECK_DIR=build/verify/scan scripts/scan_shift_check.sh build/flow/final/ebro_xpe.def
 
 spares-reset-check: spares-final
-	RESET_X_DIR=build/spares/verify/reset_x tools/sim/reset_x_check.sh rtl $(ECO_COPY)/rtl \
+	RESET_X_DIR=build/rev13/verify/reset_x tools/sim/reset_x_check.sh rtl $(REV13_COPY)/rtl \
 		netlist $(SPARES_ROOT)/build/flow/synth/ebro_xpe.v netlist $(SPARES_ROOT)/build/flow/final/ebro_xpe.v
 
 spares-equivalence-routed: spares-final
-	$(call prove_routed,$(SPARES_ROOT)/build/flow/final/ebro_xpe.v,$(ECO_RTL_FILES),$(SPARES_ROOT)/build/flow/synth/stages,$(abspath build)/spares/equivalence_routed)
+	$(call prove_routed,$(SPARES_ROOT)/build/flow/final/ebro_xpe.v,$(REV13_RTL_FILES),$(SPARES_ROOT)/build/flow/synth/stages,$(abspath build)/rev13/equivalence_routed)
 
 spares-abstract: spares-handoff eco-handoff
 	python3 grade/compare_lef.py build/eco/handoff/ebro_xpe.lef $(SPARES_ROOT)/build/handoff/ebro_xpe.lef
@@ -64,17 +64,17 @@ spares-ci-flow: spares-root
 	$(SPARES_MAKE) ci-flow
 
 spares-equivalence: spares-global
-	$(call prove_routed,$(SPARES_ROOT)/build/flow/global/ebro_xpe.v,$(ECO_RTL_FILES),$(SPARES_ROOT)/build/flow/synth/stages,$(abspath build)/spares/equivalence_global)
+	$(call prove_routed,$(SPARES_ROOT)/build/flow/global/ebro_xpe.v,$(REV13_RTL_FILES),$(SPARES_ROOT)/build/flow/synth/stages,$(abspath build)/rev13/equivalence_global)
 
-spares-early: spares-place build/grade/design.json
+spares-early: spares-place build/rev13/design.json
 	$(SIGNOFF) run $(SPARES_CONFIG) -j $(JOBS) --early $(SPARES_ROOT)/build/flow/place/ebro_xpe.def --out build/signoff/spares_early
 
 # layout picture of the routed base
-runs/spares_route.png: $(SPARES_ROOT)/build/flow/final/ebro_xpe.def flow/picture.tcl
+runs/rev13_route.png: $(SPARES_ROOT)/build/flow/final/ebro_xpe.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LAYERS=routed QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl \
-		> build/spares/picture.log 2>&1
+		> build/rev13/picture.log 2>&1
 
-# the rebuilt base and ECO against the layouts of their record runs
+# the rebuilt layout against the layout of its record run
 .PHONY: spares-check-defs
-spares-check-defs: spares-final build/metal_eco/final/ebro_xpe.def
-	grep -v '^#' runs/spares-defs.md5 | md5sum -c -
+spares-check-defs: spares-final
+	grep -v '^#' runs/rev13-defs.md5 | md5sum -c -
