@@ -75,13 +75,15 @@ is the domain's reset. The reset rises at the second rising edge after the
 pin falls, and every register of the domain is cleared at the next edge, all
 on the same edge. From that edge until the reset has fallen again (the
 second edge after the pin rises), every ready and valid output of the domain
-is 0, and the domain takes nothing. A transfer that completes at the edge at
-which the registers clear is lost with the rest of the domain's state. The
-shortest reset pulse is three cycles of the domain's clock, with the clock
-running. A ``core_rst_n`` pulse must also last longer than one ``nand_clk``
-period, because the NAND side of the egress FIFO samples the core reset on
-``nand_clk``. Three core cycles are 3.0 ns at 1.0 GHz and 2.73 ns at 1.1 GHz,
-against a ``nand_clk`` period of 2.5 ns.
+is 0, and the domain takes nothing. A ready output is still cleared at the
+edge at which the reset falls and can rise at the next, so the first transfer
+completes at the fourth edge after the pin rises at the earliest. A transfer
+that completes at the edge at which the registers clear is lost with the rest
+of the domain's state. The shortest reset pulse is three cycles of the
+domain's clock, with the clock running. A ``core_rst_n`` pulse must also last
+longer than one ``nand_clk`` period, because the NAND side of the egress FIFO
+samples the core reset on ``nand_clk``. Three core cycles are 3.0 ns at
+1.0 GHz and 2.73 ns at 1.1 GHz, against a ``nand_clk`` period of 2.5 ns.
 
 Host and relocation write streams
 ---------------------------------
@@ -148,7 +150,10 @@ its parked parity is not refilled.
 
 ``tready`` is 0 while the core domain is in reset, while the port is
 disabled in ``CONTROL``, while the port's reorder queue cannot take a beat,
-and for one cycle after a refused beat, while its status record is queued.
+and after a refused beat until its ``STRIPE_ERROR`` record has entered the
+status queue. A beat offered at the first edge after the refused beat is
+still taken. From the second edge no beat is taken until the record has
+entered the queue, which is one cycle when the queue has room.
 
 Stripes and slots
 ~~~~~~~~~~~~~~~~~
@@ -164,24 +169,32 @@ bound to the port that opened it. A beat is handled by its stripe's state:
    * - in a slot, bound to this port, open
      - the beat waits in the reorder queue until its bank is free and then
        folds into the row
-   * - in a slot, bound to the other port, or complete, or in egress
+   * - in a slot, bound to the other port, in any state
      - the beat is accepted and discarded, and a ``STRIPE_ERROR`` status
-       record reports it; the parity store is unchanged
+       record with code 1 reports it; the parity store is unchanged
+   * - in a slot, bound to this port, complete or in egress
+     - the same, with code 2
    * - in no slot, first-page beat
      - a slot is found for the stripe (below), then the beat proceeds
    * - in no slot, any other beat
      - the stripe is taken as parked: a slot is found, the page is refilled
        from DRAM over the fill stream, then the beat proceeds
 
-A slot is found for a new stripe of port *p* as follows. A free slot is taken
-at once. Otherwise, if port *p* holds an open slot, that stripe is parked:
-once none of its beats is queued or in the bank pipelines, its page is sent
-out over the spill stream, and the slot is free when the last spill beat has
-been accepted. Otherwise the request waits until a slot that is in egress is
-free. A slot in egress is free only after the last beat of its page has been
-accepted at the ``egress_`` port and that has been seen in the core domain,
-so that a reset of the NAND side can always send the page again from its
-first beat.
+Port *p* requests a slot for its oldest queued beat whose stripe has no
+slot. A free slot is taken at once, except that a slot that has just become
+free is taken one cycle later, so that an older request of the port is
+served ahead of a younger one. Otherwise an open slot of port *p* is parked.
+It may be parked only once every beat of its stripe's first page has landed,
+while no beat of its last page has landed, and while none of its beats is
+queued or in the bank pipelines. When port *p* holds two open slots, the
+lower-numbered one that may be parked is parked. A request that finds no such
+slot waits. The parked page is sent out over the spill stream, and the slot is
+free when the last spill beat has been accepted. A park therefore never cuts
+a first or last page, no landed beat is lost, and every stripe whose last
+page lands in full is sent to egress. A slot in egress is free only after the
+last beat of its page has been accepted at the ``egress_`` port and that has
+been seen in the core domain, so that a reset of the NAND side can always send
+the page again from its first beat.
 
 A stripe is complete when all 1,024 beats of its last page have landed in the
 parity store, not when they are accepted. Its page is then sent to egress.
@@ -204,7 +217,9 @@ result of the first without a read. Without contention a beat accepted at
 cycle 0 is written into the parity store at cycle 4.
 
 The flush unit reads rows for egress and spill, and writes rows for fill, only
-in cycles in which no port beat uses the bank, so it never delays a port.
+in cycles in which no port beat uses the bank, so it never delays a port. It
+holds one bank request at a time, in offset order, and waits on it for as
+long as the ports keep that bank busy (bank-major offsets, for example).
 
 Throughput
 ~~~~~~~~~~
@@ -283,9 +298,17 @@ AXI4-Stream slave, all on ``core_clk``.
 A spilled page leaves in offset order 0 to 1,023. A refill must return the
 page in the same order, 1,024 beats with ``fill_tlast`` on the last; the
 engine counts the offsets itself and ignores ``fill_tlast`` but for a check
-that reports ``FILL_ERROR`` when it is on the wrong beat. DRAM that was never
+that reports one ``FILL_ERROR`` for a refill in which it is on a wrong beat,
+however many beats carry it wrongly. DRAM that was never
 given a stripe may return anything, and that becomes the stripe's parity.
 ``fill_tready`` is 1 only while a refill is in progress.
+
+The flush unit runs one job at a time (an egress, a spill or a refill),
+oldest first. An egress job holds it from its ``PARITY_READY``, which waits
+for room in the status queue, until its last beat has been accepted at the
+``egress_`` port, the core domain has seen that, and its ``PARITY_SENT`` is
+queued. A refill, even into a free slot, and the spill of a park therefore
+wait while ``egress_tready`` or ``sched_status_ready`` is held low.
 
 Release notices
 ---------------
@@ -319,8 +342,8 @@ Release notices
      - parity group of the line
 
 A notice tells the buffer manager that the four pages of the word line may
-leave the write buffer. Notices leave in the order in which the scoreboard
-makes them.
+leave the write buffer. Notices leave in command order. When one
+``FINE_PASS`` releases two lines, the notice of line n-1 leaves first.
 
 Read-return pass-through
 ------------------------
@@ -410,13 +433,12 @@ Scheduler command and status
 
 Every command gives exactly one ``CMD_DONE`` record, in command order. The
 record echoes the command's die and line (0 for ``GROUP_CLOSE``). Its group
-field is the command's group for ``FOGGY`` and ``GROUP_CLOSE``, the group of
-the matched line for ``FINE_PASS``, ``FINE_FAIL`` and ``RESOLVE`` (0 when
-nothing matched), and the lower line's group with code ``HELD``. Freed groups
-fill the first field first, the lower line's group ahead of the line's own,
-and an unused field is 0. A refused command returns no credit, so the
-scheduler keeps the credit of a refused ``FOGGY``. ``FOGGY`` refusals are
-checked in the order ``DUPLICATE``, ``BAD_GROUP``, ``FULL``.
+field is the command's group for ``FOGGY`` and ``GROUP_CLOSE``, and the lower
+line's group with code ``HELD``. For every other command it is the group of
+line n's entry (the held entry for ``RESOLVE``), or 0 when there is none.
+Freed groups fill the first field first, the lower line's group ahead of the
+line's own, and an unused field is 0. A refused command changes nothing and
+returns no credit, so the scheduler keeps the credit of a refused ``FOGGY``.
 ``sched_cmd_ready`` does not depend on the number of free scoreboard entries,
 so a command that frees an entry is never held up by a full scoreboard.
 
@@ -437,31 +459,39 @@ the last line of its block.
 
    * - Command
      - Outcome
+     - Code
    * - ``FOGGY`` d, n, g, last
      - an entry is allocated for line n of die d in group g; group g is
-       opened if free and its count of uncleared lines rises by one.
-       Refused (no change) if the line already has an entry, if no entry is
-       free, or if g is closed.
+       opened if free and its count of uncleared lines rises by one
+     - ``OK``, or refused with ``DUPLICATE`` if the line already has an
+       entry, ``BAD_GROUP`` if g is closed, ``FULL`` if no entry is free,
+       checked in this order
    * - ``FINE_PASS`` d, n
      - if line n's entry holds line n-1, n-1 is released (notice) and its
        group's count falls. If line n is the last of its block it is
        released at once and its group's count falls; otherwise its release
        and group move into the entry of line n+1. Line n's entry is freed.
-       Refused (no change) if line n has no entry, or if it is not last and
-       line n+1 has no entry.
+     - ``OK``, or refused with ``NO_ENTRY`` if line n has no entry,
+       ``NO_UPPER`` if it is not last and line n+1 has no entry
    * - ``FINE_FAIL`` d, n
      - line n is not released, its pages stay in the buffer, and its group's
        count falls. If line n's entry holds line n-1, the entry is kept as a
        held entry for n-1 and the record says so (code ``HELD``); the
        scheduler must then decide with ``RESOLVE``. Otherwise the entry is
-       freed. Refused if line n has no entry.
+       freed.
+     - ``OK`` or ``HELD``, or refused with ``NO_ENTRY`` if line n has no
+       entry
    * - ``RESOLVE`` d, n, release
      - the held entry kept by ``FINE_FAIL`` of line n is freed; with release
-       set, line n-1 is released; either way the count of n-1's group falls.
-       Refused if there is no such held entry.
+       set, line n-1 is released; either way the count of n-1's group falls
+     - ``OK``, or refused with ``NO_ENTRY`` if there is no such held entry
    * - ``GROUP_CLOSE`` g
      - group g takes no more lines and is freed as soon as its count is zero
-       (at once if it is zero). Refused if g is free or already closed.
+       (at once if it is zero)
+     - ``OK``, or refused with ``BAD_GROUP`` if g is free or already closed
+   * - any other opcode
+     - refused
+     - ``BAD_OPCODE``
 
 The scheduler must keep at least one group open or free while any die still
 has a ``FOGGY`` to send, because a die's next fine verify waits for the
@@ -477,7 +507,9 @@ of the command that freed it names it. One command can free two groups
 
 Commands are taken at most one a cycle and act in order. A command is taken
 only while the status queue and the release queue both have room for its
-results, so it never waits inside the engine.
+results, so it never waits inside the engine. From empty queues, eight
+commands are taken while ``sched_status_ready`` is held low, and five
+commands that each release one line while ``release_ready`` is held low.
 
 .. list-table:: Status record
    :header-rows: 1
@@ -516,11 +548,13 @@ results, so it never waits inside the engine.
 
 Unused fields are 0. ``PARITY_READY`` is sent when a complete stripe starts
 egress, and ``PARITY_SENT`` when its last beat has been accepted at the
-egress port. ``FLUSH_RESTART`` means that a NAND-side reset cut the page
-short; the page is sent again from offset 0 and is followed by a new
-``PARITY_READY``. When several records are ready in one cycle they are queued
-in the order ``CMD_DONE``, ``STRIPE_ERROR`` (host, then relocation),
-``FILL_ERROR``, then the flush unit's kinds.
+egress port. ``FLUSH_RESTART`` means that a NAND-side reset came before the
+last beat of the page was accepted at the egress port. The page is then sent
+again from offset 0 and is followed by a new ``PARITY_READY``. A page whose
+last beat has been accepted counts as sent, and a later NAND-side reset gives
+it no ``FLUSH_RESTART`` and no second copy. When several records are ready in
+one cycle they are queued in the order ``CMD_DONE``, ``STRIPE_ERROR`` (host,
+then relocation), ``FILL_ERROR``, then the flush unit's kinds.
 
 Parity egress
 -------------
@@ -549,21 +583,27 @@ Parity egress
      - 1
      - last beat of the page (offset 1,023)
 
-A page leaves in offset order, one beat per ``nand_clk`` cycle at most, with
-no gap that the engine adds once the first beats have crossed the FIFO.
+A page leaves in offset order, one beat per ``nand_clk`` cycle at most. While
+the ports send sequential offsets, it leaves with no gap once its first beats
+have crossed the FIFO. Other offset orders can leave gaps in an egress page
+and slow spill and fill, with no bound that the engine sets.
 
 Configuration registers
 -----------------------
 
 ``csr_`` is an AXI4-Lite slave on ``cfg_clk`` with a 12-bit address and
 32-bit data. ``csr_awready``, ``csr_wready`` and ``csr_arready`` are 0 while
-either the configuration or the core domain is in reset. A write takes its
-address and data together and answers one cycle later; a read answers one
-cycle after its address. ``csr_awready`` and ``csr_wready`` stay 0 while a
+either the configuration or the core domain is in reset. ``csr_awready`` and
+``csr_wready`` rise one cycle after both valids are seen, so a write takes its
+address and data together, and ``csr_arready`` rises one cycle after
+``csr_arvalid`` is seen. A write answers one cycle after it is taken, and a
+read one cycle after its address. ``csr_awready`` and ``csr_wready`` stay 0 while a
 write response waits for ``csr_bready``, and ``csr_arready`` stays 0 while a
 read response waits for ``csr_rready``, with ``csr_rdata`` held until that
 response is accepted, so no response is lost. Writes to read-only or unused addresses, and reads
-of unused addresses, answer ``OKAY`` and have no effect (reads return 0).
+of unused addresses, answer ``OKAY`` and have no effect. Unused addresses,
+``COMMAND`` and bits that the table does not list read 0. A read taken at the
+edge of a write to the same register returns the value from before the write.
 ``csr_wstrb`` and address bits 1:0 are ignored: every access is a full
 word. The port sees a core reset one ``cfg_clk`` edge late, so a ``COMMAND``
 write that completes within two core cycles of the core entering reset is
@@ -664,7 +704,8 @@ answered ``OKAY`` and dropped with the rest of the core's state.
      - RO
      - 0
      - 1:0 slot 0 state, 3:2 slot 1 state (0 free, 1 open, 2 busy moving,
-       3 egress), 4 slot 0 port, 5 slot 1 port, 14:8 free scoreboard
+       3 egress), 4 slot 0 port, 5 slot 1 port (for a free slot, that of
+       its last stripe, and 0 after a core reset), 14:8 free scoreboard
        entries
 
 The table gives revisions 1.0, 1.1 and 1.2. Revision 1.1 differs from 1.0
@@ -684,10 +725,14 @@ configuration reset alone leaves it as it is.
 The counters are kept in the core domain and read through the synchronous
 2:1 crossing, so the crossing neither loses nor repeats an event however close
 together events fall. A ``COMMAND`` write is carried out once by the core
-within three ``core_clk`` cycles of its write response. In all revisions a
-clear that meets a refused beat in the same core cycle clears the old count
-and keeps the new event, so ``STRIPE_ERRORS`` reads 1 (or 2 when both ports
-refuse a beat in that cycle).
+within three ``core_clk`` cycles of its write response. ``STRIPE_ERRORS``
+counts a refused beat when its ``STRIPE_ERROR`` record is loaded into the
+port's record register. That is the cycle after the beat's transfer, or later
+while the port's previous record still waits for room in the status queue.
+Beats dropped without a record are not counted. In all revisions a clear in
+the cycle in which a refused beat is counted clears the old count and keeps
+the new event, so ``STRIPE_ERRORS`` reads 1 (or 2 when a refusal of each
+port is counted in that cycle).
 
 Resets of one domain alone
 --------------------------
@@ -701,15 +746,17 @@ Resets of one domain alone
    * - ``core_rst_n``
      - queues, slots, scoreboard, counters and status are cleared; parity
        in the SRAMs is lost; ports take and offer nothing
-     - the NAND side of the egress FIFO is cleared with it and
-       ``egress_tvalid`` falls; a pending ``COMMAND`` is dropped; CSR
+     - the NAND side of the egress FIFO is cleared with it, and
+       ``egress_tvalid`` falls at the third ``nand_clk`` edge after the
+       core domain's reset rises (beats can still be accepted at the two
+       edges before); a pending ``COMMAND`` is dropped; CSR
        transfers wait until the core is out of reset
    * - ``cfg_rst_n``
      - ``CONTROL`` returns to 0x3; the CSR port takes nothing
      - a ``COMMAND`` not yet carried out is dropped; traffic goes on
    * - ``nand_rst_n``
      - ``egress_tvalid`` is 0
-     - the core side of the egress FIFO is cleared; a page in egress is
-       reported with ``FLUSH_RESTART`` and sent again from offset 0 once
-       both sides are out of reset; host, relocation, scheduler and spill
-       traffic go on
+     - the core side of the egress FIFO is cleared; a page in egress whose
+       last beat has not been accepted is reported with ``FLUSH_RESTART``
+       and sent again from offset 0 once both sides are out of reset; host,
+       relocation, scheduler and spill traffic go on

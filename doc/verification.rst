@@ -335,8 +335,9 @@ Where the interface chapter leaves a choice open, the bench takes the
 following reading.
 
 - A refused ``FOGGY`` frees no entry, so its record returns no credit.
-- Of a ``FOGGY`` refused for more than one reason, ``DUPLICATE`` comes
-  before ``FULL`` and ``FULL`` before ``BAD_GROUP``. No run combines them.
+- The reference model checks a refused ``FOGGY`` for ``FULL`` before
+  ``BAD_GROUP``, the reverse of the interface chapter's order. No run
+  refuses a ``FOGGY`` for both reasons, so the difference is not seen.
 - When ``FINE_PASS`` frees two groups, the first is the group of line n-1.
 - Not checked: the group field of a ``RESOLVE`` record and of a record
   refused with ``NO_ENTRY``, and die, line and group of ``BAD_OPCODE``.
@@ -349,8 +350,8 @@ following reading.
   the outcome of a beat for a stripe that is being parked is not specified.
   The parking phases send a beat of the old stripe only before the park has
   begun, or after the spill has ended.
-- Which of a port's two open stripes is parked is not assumed. The bench
-  reads it from the spill stream.
+- Which of a port's two open stripes is parked is not predicted from the
+  slot numbers. The bench reads it from the spill stream.
 - A beat accepted before the park of its stripe is decided belongs to the
   spilled page.
 
