@@ -311,6 +311,25 @@ of 1.1 with a second patch and is checked at the clocks of the 1.1 GHz grade.
 Its layout is a metal-only ECO, so the all-ones term is a tree of spare gates
 on the counter flops' inverted outputs.
 
+Revision 1.3
+------------
+
+Revision 1.3 changes the open-stripe table of revision 1.2 and nothing else.
+A park never cuts a stripe's first or last page, so every landed beat is kept
+and every stripe whose last page lands in full is sent (interface chapter,
+Stripes and slots). A freed slot serves the port's oldest request. The ports,
+the register map and ``ID`` stay those of 1.2, so ``ID`` does not tell the two
+revisions apart.
+
+Each slot gains a count of the first-page beats that have landed, and each
+bank reports whether a landing beat belongs to a first page. That adds 32
+flops to the slot table and a net from each of the eight banks to it, more
+than the spare reserve can give in metal alone near the slot table, so revision
+1.3 is a new layout of the 1.1 GHz grade with spare cells (configuration
+``ebro_xpe_rev13``), in the same outline and with the same pins. It is built
+from the patched copy of 1.2 with a third patch and is checked at the clocks of
+the 1.1 GHz grade.
+
 Spare cells
 -----------
 

@@ -255,7 +255,15 @@
    // scoreboard
    function automatic int line_group(int line);
      return line % 4;
-@@ -2619,6 +2783,7 @@
+@@ -2612,13 +2776,14 @@
+     case (name)
+       "workload": limit = 60000;
+       "banks": limit = 80000;
+-      "stripes": limit = 160000;
++      "stripes": limit = 300000;
+       "scoreboard": limit = 40000;
+       "core_reset": limit = 60000;
+       "cfg_reset": limit = 60000;
        "nand_reset": limit = 80000;
        "csr": limit = 700000;
        "readret": limit = 60000;
@@ -271,7 +279,21 @@
      egress_ignore = 0;
      egress_gap_check = 0;
      core_pin_history = '0;
-@@ -2737,6 +2903,7 @@
+@@ -2729,7 +2895,12 @@
+     case (test_name)
+       "workload": test_workload();
+       "banks": test_banks();
+-      "stripes": test_stripes();
++      "stripes": begin
++        test_stripes();
++        pulse_core_reset(3);
++        repeat (20) @(negedge core_clk);
++        test_parks();
++      end
+       "scoreboard": test_scoreboard();
+       "core_reset": test_core_reset();
+       "cfg_reset": test_cfg_reset();
+@@ -2737,6 +2908,7 @@
        "csr": test_csr();
        "readret": test_readret();
        "random": test_random();

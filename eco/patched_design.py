@@ -1,5 +1,5 @@
-"""Design description of the patched copy: every source path points into the copy, each
---clock NAME=PERIOD sets that clock's period and target in ns, and each --run adds a bench run."""
+"""Design description of the patched copy: every source path points into the copy, and each
+--clock NAME=PERIOD sets that clock's period and target in ns."""
 import argparse
 import json
 
@@ -7,7 +7,6 @@ parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("prefix")
 parser.add_argument("--clock", action="append", default=[])
-parser.add_argument("--run", action="append", default=[])
 args = parser.parse_args()
 
 prefix = args.prefix.rstrip("/")
@@ -24,7 +23,6 @@ bench = design["bench"]
 bench["files"] = [moved(path) for path in bench["files"]]
 bench["inc"] = [moved(path) for path in bench["inc"]]
 design["model"] = moved(design["model"])
-bench["plusargs"] += args.run
 
 periods = dict(setting.split("=") for setting in args.clock)
 for clock in design["clocks"]:

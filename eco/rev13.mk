@@ -20,8 +20,7 @@ build/rev13/work/copy.done: build/rev13/work/copy.md5 build/rev12/work/copy.done
 	touch $@
 
 build/rev13/design.json: build/rev13/work/copy.done eco/patched_design.py grade/grade.mk
-	python3 eco/patched_design.py design.json $(REV13_COPY) $(addprefix --clock ,$(GRADE_CLOCKS)) \
-		--run "+test=parks" > $@.new
+	python3 eco/patched_design.py design.json $(REV13_COPY) $(addprefix --clock ,$(GRADE_CLOCKS)) > $@.new
 	@mv $@.new $@
 
 $(REV13_RTL_FILES): build/rev13/work/copy.done
@@ -36,7 +35,8 @@ rev13-bench: build/rev13/design.json
 rev13-bench-ci: build/rev13/design.json
 	$(SIGNOFF) run $(REV13_CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff/rev13_bench_ci
 
-# a park that may cut a last page, as in revision 1.2, must fail the parks run
+# a park that may cut a last page, as in revision 1.2, must fail the parks cases, which the stripes run ends
+# with and the parks run holds alone
 REV13_CASE := build/rev13/cases/park_cuts_last_page
 
 rev13-bench-case: build/rev13/design.json
