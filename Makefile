@@ -4,7 +4,6 @@ SIGNOFF_FLAGS ?=
 CONFIG := signoff/ebro_xpe.toml
 
 include tools/tools.mk
-include tools/spares.mk
 include flow/flow.mk
 include model/murphi/model.mk
 include flow/handoff.mk

@@ -395,41 +395,31 @@ every pin's name, direction, layer and shapes must be equal. ``make grade-abstra
 comparison refusing a copy of the grade's abstract with ``cfg_rst_n`` moved by one track. The scan view
 differs from 1.0's, since the grade's chains are stitched on its own placement.
 
-Release 1.3
------------
+Revision 1.3
+------------
 
-``make spares-handoff`` writes the views of the base with spare cells into
-``build/spares/root/build/handoff/``, and ``make metal-handoff`` those of revision 1.2's metal-only ECO into
-``build/metal_eco/handoff/``, by the grade's rules and with the grade's clocks at the head of both
-constraint files. Both abstracts are compared with 1.1's (``make spares-abstract metal-abstract``). Against
-release 1.2 the views differ as follows.
+``make spares-handoff`` writes the views of revision 1.3's layout into ``build/rev13/root/build/handoff/``,
+by the grade's rules and with the grade's clocks at the head of both constraint files, and adds the spare
+map ``ebro_xpe_spares.csv``. The abstract is compared with 1.1's by ``make spares-abstract``. Against release
+1.2 the views differ as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Base with spare cells
-     - Metal-only ECO
+     - Revision 1.3
    * - GDS, DEF, database, netlist
-     - new placement with 724 spare cells (``spare_*``) in 62 clusters
-     - the base's cells and places, with new wiring on 34 nets on M1 to M4
+     - revision 1.3's netlist on a new placement, with 724 spare cells (``spare_*``) in 62 clusters
    * - Abstract
-     - equal to 1.1's
      - equal to 1.1's
    * - Liberty and SPEF at SS, TT and FF
      - new, from the new layout
-     - new, from the ECO's layout
    * - Scan chains
-     - new order, 38 spare flops on the chains
-     - the base's
+     - new order, 11,030 registers on the 16 chains, 38 of them spare flops
    * - Skew schedule
      - new achieved latencies, same plan
-     - the base's
    * - Spare map (``ebro_xpe_spares.csv``)
      - every spare with master, cluster and place, all free
-     - the same, with the patch label of the ten spares in use
-   * - Changed masks (``ebro_xpe_masks.txt``)
-     -
-     - shapes added and removed by layer against the base: M1 to M4 and V1 to V3
 
-A spare map row reads, for example, ``spare_42_or4_0,OR4x1_ASAP7_75t_L,42,2.538,127.440,any_zero_mid_low``.
+A spare map row gives the spare's instance, master, cluster and place in um, and last ``free`` or the label
+of the ECO change that uses it (``spare_0_inv_0,INVx1_ASAP7_75t_L,0,3.726,9.180,free``).

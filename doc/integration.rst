@@ -291,21 +291,17 @@ common period of 5 ns.
 The grade uses SLVT cells on 8.84% of its standard cells, all on paths that setup repair found short. Power
 at TT and the IR drop on the grade are given in the README's table with the sign-off run that measured them.
 
-Release 1.3
------------
+Revision 1.3
+------------
 
-Release 1.3 lays out the 1.1 GHz grade again with spare cells and makes revision 1.2 on it as a metal-only
-ECO. Both keep the grade's outline, pins, pin order, clocks and constraints, and their abstracts equal 1.1's,
-so the top needs no change of floorplan or pin access to take either. Against release 1.2 the top sees the
-following.
+Revision 1.3 is revision 1.2 with the open-stripe table mended: a park never cuts a stripe's first or last
+page, so no landed beat is lost and every complete stripe reaches egress. Releases 1.0, 1.1 and 1.2 park by
+the older rule and can lose a stripe's parity under inputs that keep every rule of the interface
+(``runs/park_cuts.rst``). Revision 1.2's ``COMMANDS``, which holds at 0xFFFF until a core reset, is in it,
+and ``ID`` reads 0x5845_0240 as in 1.2, so firmware cannot tell 1.2 from 1.3 by ``ID``.
 
-The base with spare cells holds the same function as 1.2 (revision 1.1). Its ``core_clk`` tree lands at a
-routed mean of 304.7 ps at SS against the 308.4 ps that the top balances to, with the latest sink at
-317.9 ps and the SRAM clock pins again 60 ps early. Hold buffers are 6.15% and SLVT cells 9.49% of the
-functional cells, and the 724 spare cells take 0.92% of the standard-cell area.
-
-Revision 1.2 differs from revision 1.1 only in ``COMMANDS``, which holds at 0xFFFF until a core reset, and
-in ``ID``, which reads 0x5845_0240. The ECO changes wiring on M1 to M4 and vias V1 to V3 alone, so a top
-that has taken the base needs new masks for those seven layers only. No clock net changed, and the clock
-figures are the base's.
-
+Its layout is new, in the 1.1 GHz grade's outline, pins, pin order, clocks and constraints, with 724 spare
+cells, and its abstract equals 1.1's, so the top needs no change of floorplan or pin access. Its
+``core_clk`` tree lands at a routed mean of 307.6 ps at SS against the 308.4 ps that the top balances to,
+with the latest sink at 335.7 ps and the SRAM clock pins within 2.4 ps of their 60 ps plan. Hold buffers are
+5.77% of the standard-cell area and SLVT cells 15.36% of the cells, both without the spares.

@@ -308,8 +308,7 @@ The hold is the counter's all-ones term gating its increment, and the version
 is a constant, so no flop is added and the ports, the register map and the
 cycle behaviour stay those of 1.1. Revision 1.2 is built from the patched copy
 of 1.1 with a second patch and is checked at the clocks of the 1.1 GHz grade.
-Its layout is a metal-only ECO, so the all-ones term is a tree of spare gates
-on the counter flops' inverted outputs.
+It has no layout of its own, and revision 1.3's layout holds the change.
 
 Revision 1.3
 ------------
@@ -333,11 +332,10 @@ the 1.1 GHz grade.
 Spare cells
 -----------
 
-Release 1.3 lays out the 1.1 GHz grade again with an ECO reserve of spare
-cells (configuration ``ebro_xpe_spares``), so that a later functional fix can
-be made in metal alone. The spares are a reserve of the layout, inserted after
-global placement. They are no logic of the RTL, and no layout before 1.3 holds
-them.
+Revision 1.3's layout holds an ECO reserve of spare cells, so that a later
+functional fix can be made in metal alone. The spares are a reserve of the
+layout, inserted after global placement. They are no logic of the RTL, and no
+released layout holds them.
 
 Spares stand in clusters on a grid of 26 um across and 20 um up the core, in
 the north and south bands, in the free spans of the bank row and in the west
@@ -346,7 +344,7 @@ cluster at each end and more between them, so that the registers at the band
 corners also reach two clusters. Distance is counted along an M2 to M4 route
 that goes round the SRAMs, because the macros block M1 to M4, and every
 register must lie within 30 um of route from two clusters. The grid above gives
-62 clusters and a worst second-nearest cluster 28.75 um from a register.
+62 clusters and a worst second-nearest cluster 29.00 um from a register.
 
 Each cluster holds two OR4x1, one OR4x2, an INVx1 and an INVx2, a NAND2x1 and
 a NAND2x2, a NOR2x1 and an AO21x1, with a tie-high and a tie-low cell, and the
@@ -375,13 +373,11 @@ kinds and low for the rest, and the outputs are left open. Logic and tie
 cells are held and fixed in place as soon as they are inserted.
 
 Spares take sites only, and the starting utilization is measured before they
-are inserted. They come to 0.98% of the standard-cell area and 1.62% of the
-cells at placement (724 cells, 38 of them flops) and 0.92% and 1.44% once
+are inserted. They come to 0.97% of the standard-cell area and 1.63% of the
+cells at placement (724 cells, 38 of them flops) and 0.91% and 1.45% once
 routed, against a budget of 3% of the area and about 1.5% of the cells. The
 hold-buffer and SLVT shares are counted without them.
 
-Revision 1.2 is made as a metal-only ECO on the routed base (configuration
-``ebro_xpe_metal_eco``). No cell is added, removed, moved or resized. The
-change is mapped onto free spares, only the nets whose pins change are routed
-again on M2 to M4, and every other net's wiring and every wire and via from M5
-up are held.
+A metal-only ECO maps its change onto free spares. No cell is added, removed,
+moved or resized, only the nets whose pins change are routed again on M2 to
+M4, and every other net's wiring and every wire and via from M5 up are held.

@@ -124,7 +124,9 @@ Checks in every run
 - Every egress page equals the model page of the stripe named by its
   ``PARITY_SENT``, and ``PARITY_READY``, ``FLUSH_RESTART`` and
   ``PARITY_SENT`` follow each other as the interface chapter states.
-- Every spilled page equals the model page of its stripe.
+- Every spilled page equals the model page of its stripe, short of at most
+  its nine newest beats, which were taken while the spill ran and wait for
+  the refill (never a first-page beat).
 - Every status record, release notice and expected refusal arrives, in
   order, and nothing arrives that was not expected.
 - ``readret_out_data`` equals the input sampled two edges earlier, and
@@ -910,7 +912,49 @@ on the ``csr`` run, and every one fails it.
    * - ``ID`` left at version 1
      - ``ID reads 58450140``
 
-Gate-level runs, equivalence and the layout of revision 1.2 are not yet made.
+Revision 1.2 has no layout of its own in the build, since revision 1.3's layout holds its change.
+
+Revision 1.3
+------------
+
+Revision 1.3 is checked with a third patch of the bench (``eco/bench_1_3.patch``), applied after those of
+1.1 and 1.2 to a copy under ``build/rev13/src``, at the clocks of the 1.1 GHz grade. Its configuration is
+``signoff/ebro_xpe_rev13.toml``. The patch adds three parks cases, which end the ``stripes`` run after a
+core reset (the sign-off takes twelve runs at most) and which ``+test=parks`` runs alone, ``+case=N`` one
+of them. In each case every stripe that the case completes must reach egress within 30,000 cycles, with its
+page equal to the model's, and ``STATUS`` must then show both slots free. On a miss the bench reports each
+missing stripe, resets the core and goes on with the next case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Stimulus
+     - Revision 1.2
+   * - last page
+     - The relocation port opens stripe a and the host port stripe b. The relocation port then sends stripe
+       c's first page back to back in bank-major order, which parks a, then six middle-page beats of a,
+       then c's last page in random order, one beat every second cycle with an 8-cycle pause after 28
+       beats, and the rest of a. b's last page goes with c's first page, so that b's egress ends during
+       c's last page, and a new host stripe waits for a slot.
+     - c is parked at the pause, refilled, and its landed count stops at 996 (``stripe 274 never reached
+       egress``)
+   * - first page
+     - Stripe a opens, one-page stripe b goes to egress and one-page stripe c parks a, with
+       ``spill_tready`` held low after 1,020 beats of a's spill. Two middle-page beats of a and then
+       one-page stripe d are queued, the spill is released, and a completes.
+     - d takes the slot freed by a's spill, is parked in the next cycle with one beat landed, and its
+       count stops at 1,023
+   * - first page with a pause
+     - As the first-page case, with a 40-cycle pause after 64 beats of d.
+     - as the first-page case
+
+Within the ``stripes`` run at 0.909 ns, revision 1.2 fails all three cases and revision 1.3 sends every
+stripe of them by cycle 123,324, with one spill and one refill in each. A park of revision 1.2's kind for
+the last page (``tests/cases/park_cuts_last_page.patch``) is a fault of the configuration that must fail the
+bench. ``make rev13-bench-case`` runs it on the parks run, which fails with ``last page: stripe 274 never
+reached egress``. The twelve runs pass on revision 1.3, with ``stripe_change_cycles`` 5,671 against 5,674
+for 1.2. ``runs/park_cuts.rst`` has the copies of the mend that were tried.
 
 Not covered
 -----------
@@ -952,6 +996,13 @@ Not covered
 - The spare check judges the placed base only. dont_touch on the spares is
   set in the database, which a DEF does not carry, and is seen only in the
   flow's log.
+- The first-page term of revision 1.3's park test has no case that fails
+  without it. With a freed slot taken one cycle later, no legal input was
+  found that parks a stripe inside its first page, and the reasoning in
+  ``runs/park_cuts.rst`` says that none can, but that is not a proof, and
+  mutants of the first-page count survive.
+- The reference model checks a refused ``FOGGY`` for ``FULL`` before
+  ``BAD_GROUP``, unlike the design.
 - The floorplan check's chain rule follows buffers and inverter pairs but
   not the odd inverter chains that repair leaves on routed layouts, so it
   is run on placed designs only. Scan shift covers the routed chains.
