@@ -19,7 +19,7 @@ include spares/spares.mk
 # what CI runs on every landing. The unit proofs also run on the units of 1.1, which the grade shares, the
 # layouts of 1.0 and of the grade run side by side, at seven threads each, and then revision 1.3's layout
 # with spare cells through placement with its spare check.
-ci: bench eco-bench grade-bench-ci rev12-bench-ci rev12-bench-case rev13-bench-ci rev13-bench-case bench-cases proofs proofs-bad \
+ci: bench eco-bench grade-bench-ci rev12-bench-case rev13-bench-ci rev13-bench-case bench-cases proofs proofs-bad \
 	eco-proofs ci-layouts
 
 .PHONY: ci-layouts

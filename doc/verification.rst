@@ -919,7 +919,7 @@ Revision 1.3
 
 Revision 1.3 is checked with a third patch of the bench (``eco/bench_1_3.patch``), applied after those of
 1.1 and 1.2 to a copy under ``build/rev13/src``, at the clocks of the 1.1 GHz grade. Its configuration is
-``signoff/ebro_xpe_rev13.toml``. The patch adds three parks cases, which end the ``stripes`` run after a
+``signoff/ebro_xpe_rev13.toml``. The patch adds four parks cases, which end the ``stripes`` run after a
 core reset (the sign-off takes twelve runs at most) and which ``+test=parks`` runs alone, ``+case=N`` one
 of them. In each case every stripe that the case completes must reach egress within 30,000 cycles, with its
 page equal to the model's, and ``STATUS`` must then show both slots free. On a miss the bench reports each
@@ -948,9 +948,14 @@ missing stripe, resets the core and goes on with the next case.
    * - first page with a pause
      - As the first-page case, with a 40-cycle pause after 64 beats of d.
      - as the first-page case
+   * - second slot
+     - The host opens stripe a in slot 0 and the relocation port stripe b in slot 1. The relocation port
+       then sends c's first page, b's last page and c's last page, and the host a's last page. c parks b
+       and b's refill parks c, both in slot 1, and the case expects 2 spills and 2 refills.
+     - passes (it answers a mutant that keeps slot 1 of one bank busy, so that slot 1 is never parked)
 
-Within the ``stripes`` run at 0.909 ns, revision 1.2 fails all three cases and revision 1.3 sends every
-stripe of them by cycle 123,324, with one spill and one refill in each. A park of revision 1.2's kind for
+Within the ``stripes`` run at 0.909 ns, revision 1.2 fails the first three cases and revision 1.3 sends
+every stripe of the four by cycle 139,056. A park of revision 1.2's kind for
 the last page (``tests/cases/park_cuts_last_page.patch``) is a fault of the configuration that must fail the
 bench. ``make rev13-bench-case`` runs it on the parks run, which fails with ``last page: stripe 274 never
 reached egress``. The twelve runs pass on revision 1.3, with ``stripe_change_cycles`` 5,671 against 5,674

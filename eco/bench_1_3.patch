@@ -114,7 +114,7 @@
      board.clear();
      credits = word_lines;
      beats[0].delete();
-@@ -1401,6 +1431,140 @@
+@@ -1401,6 +1431,172 @@
        fail($sformatf("%0d spills and %0d refills, expected 2 and 2", spills - spills_before, fills - fills_before));
    endtask
  
@@ -244,18 +244,50 @@
 +    wait_parks_sent(name, {reloc_a, reloc_b, reloc_c, reloc_d}, spills_before, fills_before);
 +  endtask
 +
++  // the relocation port holds slot 1 alone, so both of its parks are of slot 1
++  task automatic parks_second_slot();
++    int host_a;
++    int reloc_b;
++    int reloc_c;
++    longint spills_before;
++    longint fills_before;
++    host_a = next_stripe;
++    reloc_b = next_stripe + 1;
++    reloc_c = next_stripe + 2;
++    next_stripe += 3;
++    spills_before = spills;
++    fills_before = fills;
++
++    phase = "second slot: a opens on host, b on relocation";
++    push_page(0, host_a, 1'b1, 1'b0, ORDER_SEQUENTIAL);
++    wait_port_idle(0);
++    push_page(1, reloc_b, 1'b1, 1'b0, ORDER_SEQUENTIAL);
++    wait_port_idle(1);
++
++    phase = "second slot: c parks b, b's last page parks c, then c's last page";
++    push_page(1, reloc_c, 1'b1, 1'b0, ORDER_SEQUENTIAL);
++    push_page(1, reloc_b, 1'b0, 1'b1, ORDER_SEQUENTIAL);
++    push_page(1, reloc_c, 1'b0, 1'b1, ORDER_SEQUENTIAL);
++    push_page(0, host_a, 1'b0, 1'b1, ORDER_SEQUENTIAL);
++    wait_parks_sent("second slot", {host_a, reloc_b, reloc_c}, spills_before, fills_before);
++    if (spills - spills_before != 2 || fills - fills_before != 2)
++      fail($sformatf("second slot: %0d spills and %0d refills, expected 2 and 2", spills - spills_before,
++                     fills - fills_before));
++  endtask
++
 +  task automatic test_parks();
 +    int only;
 +    if (!$value$plusargs("case=%d", only)) only = 0;
 +    if (only == 0 || only == 1) parks_last_page();
 +    if (only == 0 || only == 2) parks_first_page("first page", 0);
 +    if (only == 0 || only == 3) parks_first_page("first page with a pause", 40);
++    if (only == 0 || only == 4) parks_second_slot();
 +  endtask
 +
    // scoreboard
    function automatic int line_group(int line);
      return line % 4;
-@@ -2612,13 +2776,14 @@
+@@ -2612,13 +2808,14 @@
      case (name)
        "workload": limit = 60000;
        "banks": limit = 80000;
@@ -271,7 +303,7 @@
        default: limit = 200000;
      endcase
      #1;
-@@ -2670,6 +2835,7 @@
+@@ -2670,6 +2867,7 @@
      fill_error_beat = -1;
      egress_hold = 0;
      fill_req_hold = 0;
@@ -279,7 +311,7 @@
      egress_ignore = 0;
      egress_gap_check = 0;
      core_pin_history = '0;
-@@ -2729,7 +2895,12 @@
+@@ -2729,7 +2927,12 @@
      case (test_name)
        "workload": test_workload();
        "banks": test_banks();
@@ -293,7 +325,7 @@
        "scoreboard": test_scoreboard();
        "core_reset": test_core_reset();
        "cfg_reset": test_cfg_reset();
-@@ -2737,6 +2908,7 @@
+@@ -2737,6 +2940,7 @@
        "csr": test_csr();
        "readret": test_readret();
        "random": test_random();

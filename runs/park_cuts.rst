@@ -37,7 +37,7 @@ The mend adds 32 flops. Synthesis gives 38,022 cells (10,992 registers) against 
 Bench
 -----
 
-The parks cases (``eco/bench_1_3.patch``) send the report's inputs. They end the ``stripes`` run after a
+The parks cases (``eco/bench_1_3.patch``) send the report's inputs, and a fourth parks slot 1. They end the ``stripes`` run after a
 core reset, since the sign-off takes twelve runs at most, and ``+test=parks`` runs them alone (``+case=N``
 one of them). Each completed stripe must reach egress within 30,000 cycles with its page equal to the
 model's, and ``STATUS`` must then show both slots free. A first try as a thirteenth run was refused by the
@@ -109,3 +109,16 @@ freed only by flush jobs, which run one at a time and oldest first, so p's spill
 can, and p's request is then the port's oldest and is served first. The first-page term is kept as a guard
 of the rule that the interface chapter states. Its mutants survive every bench run, and the mend without
 it passes the bench. That reasoning is not a proof.
+
+Slot 1
+------
+
+The sign-off's mutant draw on revision 1.3 (record run of commit ``dade8cd``) caught 27 of 30 and 19 of
+20. Beside mutants 7 and 98 and a first-page count bit (mutant 8), mutant 3 survived: bank 1's steering
+term of ``slot_busy`` stuck at 1. A copy with slot 1's bit of bank 1 held at 1 passed all twelve runs,
+since no run parked slot 1. The fourth case, second slot, has the relocation port hold slot 1 alone while
+the host holds slot 0, so that both of its parks are of slot 1, and expects 2 spills and 2 refills. It
+passes on revision 1.3 (``second slot: 3 stripes sent by cycle 139056, 2 spills, 2 refills`` in the
+``stripes`` run), and the copy fails it with ``second slot: 0 spills and 0 refills, expected 2 and 2``,
+because it sends all three stripes with no park at all.
+
