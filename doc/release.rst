@@ -1,10 +1,57 @@
 Release notes
 =============
 
-Release 1.3
------------
+Revision 1.3
+------------
 
-Release 1.3 gives the 1.1 GHz grade an ECO reserve and uses it. The grade is laid out again from revision
+Revision 1.3 is revision 1.2 with the open-stripe table mended (configuration ``ebro_xpe_rev13``). In 1.2
+and every release before it, a park could begin while a stripe's first or last page had only partly landed.
+The refill then brought back neither the cut first page nor the count of the landed last-page beats, the
+stripe was never sent, and its parity was lost, under inputs that keep every rule of the interface. In 1.3 a
+park waits for the stripe's whole first page to land and for none of its last page to have landed, and a
+freed slot is taken one cycle later so that the port's oldest request is served first
+(``runs/park_cuts.rst``). Its RTL and bench changes are ``eco/rtl_1_3.patch`` and ``eco/bench_1_3.patch``,
+applied after revision 1.2's. ``ID`` reads 0x5845_0240, as in 1.2.
+
+The change adds 32 flops and a net from each bank to the slot table, so revision 1.3 is a new layout, not an
+ECO: the 1.1 GHz grade's flow with 724 spare cells, from revision 1.3's netlist as synthesized for 1.0, in
+the grade's outline and with its pins, clocks and constraints (``runs/rev13_layout.rst``). Its abstract
+equals 1.1's. It holds revision 1.2's change, so the metal-only ECO of revision 1.2 below is no longer
+needed.
+
+Status
+~~~~~~
+
+Revision 1.3 is not released and has no tag. Its layout was made from the inputs of commit ``f667b5c``,
+and a clean clone of commit ``98f3327`` laid it out again with every stage's DEF equal
+(``runs/rev13-defs.md5``). Its record run (``signoff run signoff/ebro_xpe_rev13.toml -j 8 --record`` at
+commit ``e8043d7``, from 08:47 UTC, in the working build) ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS ebro_xpe_rev13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+It wrote the configuration's figures to ``runs/signoff.csv``. Setup slack at SS is +41.8 ps at 0.909 ns
+and hold slack +2.2 ps at FF, and the mutant check caught 28 of 30 and 19 of 20. Every own check passed on
+the layout (``runs/rev13_layout.rst``), and CI passed on a clean clone of commit ``e8043d7``.
+
+Limitations
+~~~~~~~~~~~
+
+- The first-page term of the park test has no bench case that fails without it. With a freed slot taken
+  one cycle later, no legal input was found that parks a stripe inside its first page, and the reasoning in
+  ``runs/park_cuts.rst`` says that none can, which is not a proof. Mutants of the first-page count survive.
+- ``ID`` does not tell revision 1.3 from 1.2.
+- The spilled-page check of the bench accepts a page short of at most its nine newest beats, which were
+  taken while the spill ran and wait for the refill.
+- The floorplan and spare checks judge the placed design only, as for the earlier base.
+- Hold slack at FF is +2.2 ps, on the scan hop into ``u_flush.entry_data[52]``.
+- No release run (from a clean checkout, with the release bars) has been made.
+
+Spare-cell base and metal-only ECO (not released)
+-------------------------------------------------
+
+These two layouts gave the 1.1 GHz grade an ECO reserve and used it. The grade is laid out again from revision
 1.1's netlist as synthesized for 1.0 with 724 spare cells in 62 clusters (configuration
 ``ebro_xpe_spares``), and revision 1.2 is made on that routed database as a metal-only ECO (configuration
 ``ebro_xpe_metal_eco``). Both keep the grade's outline, pins, clocks and constraints and sign off against
@@ -23,8 +70,14 @@ own checks and the run records are of commit ``7dcc2e3`` for the base and ``d770
 Status
 ~~~~~~
 
-Release 1.3 is in progress and has no tag. Its layouts were built and checked in the working build, and
-the record runs of both configurations ran side by side at four jobs each (``signoff run
+Neither layout was released, and revision 1.3 replaces both. Their scripts and patches (``eco/metal_eco.mk``,
+``eco/metal_*.tcl``, ``eco/metal_patch_1_2.txt``, ``eco/metal_route_fault.sh``, ``eco/changed_masks.py``,
+the spare-kind and patch trials of ``tools/spares.mk`` with ``eco/spares/``, the configuration
+``ebro_xpe_spares`` and the layout part of ``ebro_xpe_metal_eco``) stay in the tree outside the build and
+CI, and run at commit ``cca060d``. ``make rev12-bench`` still runs revision 1.2's function checks with the
+function part of ``ebro_xpe_metal_eco``. The flow of the base with spare cells (``spares/``) lays out
+revision 1.3. The layouts were built and checked in the working build, and the record runs of both
+configurations ran side by side at four jobs each (``signoff run
 signoff/ebro_xpe_spares.toml -j 4 --record`` and the same for ``ebro_xpe_metal_eco``):
 
 .. code-block:: text
@@ -41,11 +94,7 @@ were rebuilt with every stage's DEF equal to their released or recorded ones. A 
 ``331a790``, with an empty build folder, laid out the base and the ECO again with every stage's DEF equal to
 the recorded ones (``make spares-check-defs`` against ``runs/spares-defs.md5``, 7 min at eight threads).
 
-The release run (``make spares-signoff SIGNOFF_FLAGS=--release`` from a clean checkout with the build folder
-empty) has not been made. A ``make signoff`` of all five configurations is not made, because two
-configurations at seven jobs already exceeded the memory and ten one-thread constraint audits would not end
-within a session. The release run therefore rebuilds 1.0, 1.1 and 1.2 with their DEFs compared and signs
-off the two new configurations alone.
+Their release run (``make spares-signoff SIGNOFF_FLAGS=--release`` at commit ``cca060d``) was not made.
 
 Limitations
 ~~~~~~~~~~~

@@ -325,6 +325,15 @@ FF and SS after the clock tree, and in both modes at FF and SS once routed.
      - 0 beside a stock block's markers
      - 19,483
      - 50,175
+   * - `Parks that cut a first or last page, and revision 1.3's mend <park_cuts.rst>`_
+     - function checks (bench, faulty copies)
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - unchanged
+     - 38,022 at synthesis
 
 Area counts standard cells, the taps once placed, and the 11,704 um2 of macros, without fill. Cells are
 placed standard cells without the taps and fill, or the synthesized cells before placement.
@@ -340,3 +349,6 @@ placed standard cells without the taps and fill, or the synthesized cells before
 
 .. image:: spares_route.png
    :alt: routed base with spare cells in the same outline, with the signal wires on M2 to M7 over the bank row
+
+.. image:: rev13_route.png
+   :alt: routed revision 1.3 with spare cells in the same outline, with the signal wires on M2 to M7 over the bank row

@@ -113,8 +113,8 @@ it passes the bench. That reasoning is not a proof.
 Slot 1
 ------
 
-The sign-off's mutant draw on revision 1.3 (record run of commit ``dade8cd``) caught 27 of 30 and 19 of
-20. Beside mutants 7 and 98 and a first-page count bit (mutant 8), mutant 3 survived: bank 1's steering
+The sign-off's mutant draw on revision 1.3, in a first run of its configuration at commit ``dade8cd``
+(stopped during its constraint audit, since the bench then changed), caught 27 of 30 and 19 of 20. Beside mutants 7 and 98 and a first-page count bit (mutant 8), mutant 3 survived: bank 1's steering
 term of ``slot_busy`` stuck at 1. A copy with slot 1's bit of bank 1 held at 1 passed all twelve runs,
 since no run parked slot 1. The fourth case, second slot, has the relocation port hold slot 1 alone while
 the host holds slot 0, so that both of its parks are of slot 1, and expects 2 spills and 2 refills. It
@@ -122,3 +122,5 @@ passes on revision 1.3 (``second slot: 3 stripes sent by cycle 139056, 2 spills,
 ``stripes`` run), and the copy fails it with ``second slot: 0 spills and 0 refills, expected 2 and 2``,
 because it sends all three stripes with no park at all.
 
+The record run on the bench with the fourth case caught 28 of 30 and 19 of 20. Its survivors are mutants 7
+and 98, as in every earlier draw, and mutant 8, a bit of the first-page count.

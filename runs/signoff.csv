@@ -63,6 +63,22 @@ ebro_xpe_metal_eco,setup_slack_ns,0.051531
 ebro_xpe_metal_eco,synth_cells,37706
 ebro_xpe_metal_eco,timed_endpoints,47920
 ebro_xpe_metal_eco,wire_length_um,630386
+ebro_xpe_rev13,bench_page_cycles,1024
+ebro_xpe_rev13,bench_stripe_change_cycles,5671
+ebro_xpe_rev13,cell_area_um2,7805.68
+ebro_xpe_rev13,core_area_um2,33966.2
+ebro_xpe_rev13,die_area_um2,34783.8
+ebro_xpe_rev13,die_aspect,1.5
+ebro_xpe_rev13,excepted_endpoints,112
+ebro_xpe_rev13,exceptions,16
+ebro_xpe_rev13,hold_slack_ns,0.00224
+ebro_xpe_rev13,max_delays_ns,3.909
+ebro_xpe_rev13,period_ns,0.909
+ebro_xpe_rev13,power_mw,77.0043
+ebro_xpe_rev13,setup_slack_ns,0.041798
+ebro_xpe_rev13,synth_cells,38012
+ebro_xpe_rev13,timed_endpoints,48048
+ebro_xpe_rev13,wire_length_um,625195
 ebro_xpe_spares,bench_page_cycles,1024
 ebro_xpe_spares,bench_stripe_change_cycles,5674
 ebro_xpe_spares,cell_area_um2,7778.59
